@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, check and hand-off targets for dpu
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS  := 8
+ORFS_DIR := $(CURDIR)/build/orfs
+RESULTS  := $(ORFS_DIR)/results/asap7/dpu/base
+LOGS     := $(ORFS_DIR)/logs/asap7/dpu/base
+STAMPS   := build/stamps
+VIEWS    := build/views
+CHECKS   := build/checks
+
+ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_DIR)
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+HOOKS    := flow/scripts
+RTL      := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all synth floorplan global-place place cts route final gds views \
+        ci-flow early check-floorplan vt-share regfile-slack signoff clean FORCE \
+        model-test cases-check function reset-x latency scan-sim own-checks ci
+
+all: views
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage runs again when the sum over its inputs' content and the sum of the
+# stage before it changes. File dates play no part.
+define content_sum
+	@mkdir -p $(STAMPS)
+	@{ cat /dev/null $(1); sha256sum /dev/null $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build:
+	mkdir -p build
+
+$(STAMPS)/synth.sum: FORCE | build
+	$(call content_sum,,$(RTL) constraints/dpu_func.sdc flow/config.mk)
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
+	$(call content_sum,$(STAMPS)/synth.sum,$(HOOKS)/floorplan.tcl $(HOOKS)/scan_replace.tcl $(HOOKS)/pdn.tcl $(HOOKS)/reserve_tracks.tcl)
+
+$(STAMPS)/global-place.sum: $(STAMPS)/floorplan.done FORCE
+	$(call content_sum,$(STAMPS)/floorplan.sum,$(HOOKS)/pins.tcl $(HOOKS)/global_place.tcl $(HOOKS)/scan_stitch.tcl)
+
+$(STAMPS)/place.sum: $(STAMPS)/global-place.done FORCE
+	$(call content_sum,$(STAMPS)/global-place.sum,$(HOOKS)/detail_place.tcl)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
+	$(call content_sum,$(STAMPS)/place.sum,$(HOOKS)/cts_pre.tcl $(HOOKS)/cts_post.tcl)
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
+	$(call content_sum,$(STAMPS)/cts.sum,)
+
+$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
+	$(call content_sum,$(STAMPS)/route.sum,)
+
+$(STAMPS)/gds.sum: $(STAMPS)/final.done FORCE
+	$(call content_sum,$(STAMPS)/final.sum,)
+
+$(STAMPS)/views.sum: $(STAMPS)/gds.done FORCE
+	$(call content_sum,$(STAMPS)/gds.sum,$(HOOKS)/views.tcl constraints/dpu_func.sdc constraints/dpu_shift.sdc)
+
+# ==============================================================================
+# Flow stages
+# ==============================================================================
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/global-place.done: $(STAMPS)/global-place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(ORFS) do-finish
+	touch $@
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum
+	$(ORFS) do-gds
+	touch $@
+
+synth:        $(STAMPS)/synth.done
+floorplan:    $(STAMPS)/floorplan.done
+global-place: $(STAMPS)/global-place.done
+place:        $(STAMPS)/place.done
+cts:          $(STAMPS)/cts.done
+route:        $(STAMPS)/route.done
+final:        $(STAMPS)/final.done
+gds:          $(STAMPS)/gds.done
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# One session for each corner, so that each Liberty view holds only its own
+# corner's clock-to-output.
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dpu.gds
+	cp $(RESULTS)/6_final.v   $(VIEWS)/dpu.v
+	cp constraints/dpu_func.sdc constraints/dpu_shift.sdc $(VIEWS)/
+	DPU_CORNER=slow DPU_VIEWS=$(CURDIR)/$(VIEWS) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_slow
+	DPU_CORNER=fast DPU_VIEWS=$(CURDIR)/$(VIEWS) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_fast
+	touch $@
+
+views: $(STAMPS)/views.done
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+PLACED_DB := $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(STAMPS)/global-place.done
+	mkdir -p $(CHECKS)
+	DPU_DB=$(PLACED_DB) $(OPENROAD) -log $(CHECKS)/check_floorplan.log scripts/check_floorplan.tcl
+
+vt-share: $(STAMPS)/global-place.done
+	mkdir -p $(CHECKS)
+	DPU_DB=$(PLACED_DB) $(OPENROAD) -log $(CHECKS)/vt_share.log scripts/vt_share.tcl
+
+regfile-slack: $(STAMPS)/final.done
+	DPU_DB=$(RESULTS)/6_final.odb DPU_SPEF=$(RESULTS)/6_final.spef \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_regfile_slack.tcl RUN_LOG_NAME_STEM=regfile_slack
+
+early: $(STAMPS)/global-place.done
+	signoff run signoff/dpu.toml --early $(PLACED_DB) --out build/signoff/early -j $(THREADS)
+
+ci-flow: check-floorplan vt-share
+
+# ==============================================================================
+# Function and the project's own simulations
+# ==============================================================================
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+function: | build
+	signoff run signoff/dpu.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function -j $(THREADS)
+
+reset-x: | build
+	python3 scripts/reset_x_check.py
+
+latency: | build
+	python3 scripts/latency_probe.py
+
+scan-sim: $(STAMPS)/global-place.done
+	python3 scripts/scan_shift_sim.py --results $(RESULTS)
+
+own-checks: reset-x latency scan-sim
+
+# Landing checks, as .ci/run calls them
+ci: model-test cases-check function reset-x latency ci-flow scan-sim early
+
+signoff: views
+	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS)
+	$(MAKE) --no-print-directory regfile-slack
+	DPU_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+	$(MAKE) --no-print-directory own-checks
+
+clean:
+	rm -rf $(ORFS_DIR) $(STAMPS) $(VIEWS) $(CHECKS) build/signoff

@@ -1,0 +1,173 @@
+// -----------------------------------------------------------------------------
+// latency_tb.sv
+// Row latency from the last operand read to res_valid
+// -----------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+
+module latency_tb;
+
+  localparam int          TIMEOUT = 400;
+  localparam logic [31:0] ONE     = 32'h3f80_0000;
+
+  logic         clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         ld_valid = 1'b0;
+  wire          ld_ready;
+  logic [127:0] ld_data = '0;
+  logic         op_valid = 1'b0;
+  wire          op_ready;
+  logic [63:0]  op_data = '0;
+  wire          res_valid;
+  wire  [47:0]  res_data;
+  wire          cfg_ack;
+  wire  [31:0]  cfg_rdata;
+  wire  [15:0]  scan_out;
+
+  int cycle = 0;
+  int starts [$];
+  int results = 0;
+  int worst = 0;
+
+  always #555 clk = ~clk;
+  always #2500 cfg_clk = ~cfg_clk;
+
+  dpu u_dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ld_valid  (ld_valid),
+    .ld_ready  (ld_ready),
+    .ld_data   (ld_data),
+    .op_valid  (op_valid),
+    .op_ready  (op_ready),
+    .op_data   (op_data),
+    .res_valid (res_valid),
+    .res_ready (1'b1),
+    .res_data  (res_data),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (1'b0),
+    .cfg_ack   (cfg_ack),
+    .cfg_write (1'b0),
+    .cfg_addr  (8'd0),
+    .cfg_wdata (32'd0),
+    .cfg_rdata (cfg_rdata),
+    .scan_en   (1'b0),
+    .scan_mode (1'b0),
+    .scan_in   (16'd0),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  // Probe
+  // ===========================================================================
+
+  // Cycle 0 of the last beat of a row, when its bank and register-file read
+  // addresses are registered.
+  wire last_read = u_dut.u_op_queue.s0_valid && u_dut.u_op_queue.s0_last;
+
+  // res_ready is held high, so every cycle with res_valid carries a new result.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (last_read) begin
+      starts.push_back(cycle);
+    end
+    if (res_valid) begin
+      if (starts.size() == 0) begin
+        $display("result without a row at cycle %0d", cycle);
+        $finish;
+      end
+      results <= results + 1;
+      worst <= (cycle - starts[0] > worst) ? cycle - starts[0] : worst;
+      $display("row read at cycle %0d, res_valid at cycle %0d, latency %0d, value %h",
+               starts[0], cycle, cycle - starts[0], res_data[31:0]);
+      void'(starts.pop_front());
+    end
+  end
+
+  // ===========================================================================
+  // Port tasks
+  // ===========================================================================
+
+  task automatic send_op(logic [63:0] word);
+    @(negedge clk);
+    op_valid = 1'b1;
+    op_data  = word;
+    do @(posedge clk); while (!op_ready);
+    @(negedge clk);
+    op_valid = 1'b0;
+  endtask
+
+  task automatic send_load(int words);
+    @(negedge clk);
+    ld_valid = 1'b1;
+    ld_data  = {4{ONE}};
+    for (int word = 0; word < words; word++) begin
+      do @(posedge clk); while (!ld_ready);
+    end
+    @(negedge clk);
+    ld_valid = 1'b0;
+  endtask
+
+  function automatic logic [63:0] dot(int row, int count, int slot);
+    return {4'h1, 2'd0, 5'(row), 5'(count), 9'(slot), 3'b000, 5'd0, 31'd0};
+  endfunction
+
+  task automatic wait_results(int total);
+    int waited = 0;
+    while (results < total) begin
+      @(posedge clk);
+      waited++;
+      if (waited > TIMEOUT) begin
+        $display("timeout with %0d of %0d results", results, total);
+        $finish;
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Sequence
+  // ===========================================================================
+
+  initial begin
+    repeat (8) @(posedge cfg_clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+
+    // four matrix rows in bank 0 and the vector, all ones
+    fork
+      begin
+        send_op({4'h2, 2'd0, 5'd0, 5'd3, 48'd0});
+        send_op({4'h3, 60'd0});
+      end
+      send_load(8 * 4 + 8);
+    join
+    repeat (40) @(posedge clk);
+
+    // single rows, one at a time
+    send_op(dot(0, 0, 0));
+    wait_results(1);
+    send_op(dot(1, 0, 1));
+    wait_results(2);
+
+    // back-to-back rows of one DOT, then two DOTs queued together
+    send_op(dot(0, 3, 2));
+    wait_results(6);
+    send_op(dot(2, 0, 6));
+    send_op(dot(0, 1, 7));
+    wait_results(9);
+
+    if (starts.size() != 0) begin
+      $display("%0d rows without a result", starts.size());
+      $finish;
+    end
+    $display("rows %0d", results);
+    $display("latency_cycles %0d", worst);
+    $finish;
+  end
+
+endmodule
