@@ -61,7 +61,7 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
 	$(call content_sum,$(STAMPS)/place.sum,$(HOOKS)/cts_pre.tcl $(HOOKS)/cts_post.tcl)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
-	$(call content_sum,$(STAMPS)/cts.sum,)
+	$(call content_sum,$(STAMPS)/cts.sum,$(HOOKS)/global_route_pre.tcl)
 
 $(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(STAMPS)/route.sum,)

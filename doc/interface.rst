@@ -180,7 +180,9 @@ reset              effect
                    effect on later requests.
 =================  ==========================================================
 
-The bank and partial-sum contents are kept through either reset. Each reset
+The bank and partial-sum contents are kept through either reset. The
+register file is kept too, except that after an ``rst_n`` that falls during a
+vector copy its contents are not defined until the next LOADVEC. Each reset
 is released two edges of its clock after the pin rises. A transfer offered in
 the first cycle after a reset ends waits, with its valid held, and is accepted
 once ready rises. A register request raised in the first ``cfg_clk`` cycle

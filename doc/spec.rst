@@ -288,14 +288,14 @@ The six SRAMs are the ASAP7 ``fakeram_256x128`` macro (256 rows of 128 bits,
 one read/write port, read data in the cycle after the address) behind the
 wrapper ``sram_256x128``. Their layout is given below.
 
-===========================  ===============================================
-instance                     contents
-===========================  ===============================================
+=============================  ===============================================
+instance                       contents
+=============================  ===============================================
 ``u_obank0`` to ``u_obank3``   operand banks: row ``8r + k`` holds elements
-                             ``4k`` to ``4k + 3`` of matrix row ``r``
+                               ``4k`` to ``4k + 3`` of matrix row ``r``
 ``u_pbank0``, ``u_pbank1``     partial sums: slot ``s`` in bank ``s[0]``, row
-                             ``s[8:1]``
-===========================  ===============================================
+                               ``s[8:1]``
+=============================  ===============================================
 
 A partial-sum row holds the slot state below. Bits 127 to 106 are written as
 zero.
@@ -435,18 +435,25 @@ clock uncertainty is 30 ps for setup and 8 ps for hold. Port delays count
 from the mean clock arrival at the registers, and every port is registered
 next to its pin. The budgets are given below.
 
-=============  =========  =========  ====================================
-interface      clock      max delay  note
-=============  =========  =========  ====================================
-operand load   ``clk``    500 ps     inputs and ``ld_ready``
-operation      ``clk``    445 ps     inputs and ``op_ready``
-result         ``clk``    555 ps     outputs and ``res_ready``
-register       ``cfg_clk`` 2.0 ns    inputs and outputs
-any (shift)    both       3.0 ns
-=============  =========  =========  ====================================
+=============  ===========  =========  ====================================
+interface      clock        max delay  note
+=============  ===========  =========  ====================================
+operand load   ``clk``      500 ps     inputs and ``ld_ready``
+operation      ``clk``      445 ps     inputs and ``op_ready``
+result         ``clk``      555 ps     outputs and ``res_ready``
+register       ``cfg_clk``  2.0 ns     inputs and outputs
+scan chains    ``clk``      500 ps     chains 0 to 14, in ``func``
+scan chain 15  ``cfg_clk``  2.0 ns     in ``func``
+any (shift)    both         3.0 ns
+=============  ===========  =========  ====================================
 
 Minimum port delays are 0, so hold at the ports is met at FF without help
-from outside. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output
+from outside. The scan ports carry no data in ``func``, but they keep a
+budget so that their paths are constrained and repaired. The flow leaves
+``scan_en`` free with a 500 ps budget, so that its net is buffered and the
+shift paths get hold repair, and the sign-off modes hold it by case analysis.
+``res_ready`` reaches the result queue's output enable through two gates,
+because a valid source must see ready at the transfer edge. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output
 drives 4 fF.
 
 Two internal paths are held to one cycle: the accumulate loop, and the

@@ -103,3 +103,7 @@ export HOLD_SLACK_MARGIN = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Set here rather than at floorplan, so that placement keeps the stock
+# adjustment and only the router sees the derated M2 and M3.
+export PRE_GLOBAL_ROUTE_TCL = $(DPU_HOOKS)/global_route_pre.tcl

@@ -165,7 +165,7 @@ foreach inst [$block getInsts] {
     lassign [scan_centre $inst] x y
     set x [expr {int(($x - [$die xMin]) * $scale)}]
     set y [expr {int(($y - [$die yMin]) * $scale)}]
-    lappend cells [list $inst $scan_term QN $root [scan_hilbert $grid_order $x $y]]
+    lappend cells [list $inst $scan_term QN $root [scan_hilbert $grid_order $x $y] [$clock_net getName]]
     incr domain_count($root)
 }
 
@@ -177,11 +177,36 @@ if {$domain_count(clk) < $clk_chains || $domain_count(cfg_clk) == 0} {
 # Chain order
 # ==============================================================================
 
-# The clk cells are cut into equal runs along the Hilbert curve, so each chain
-# stays within one compact patch of the core.
+# Cells that share a clock net, one clock gate's branch or the free clock,
+# follow each other, so that neighbours in a chain sit on leaves of one
+# subtree. Across gated branches the tree leaves up to 100 ps of skew, and a
+# shift path from an early to a late branch then needs hold buffers. Within a
+# branch the cells go along the Hilbert curve, and the branches are taken in
+# the order of their mean position on it. The clk cells are then cut into
+# equal runs.
+array set branch_sum   {}
+array set branch_count {}
+foreach cell $cells {
+    set branch [lindex $cell 5]
+    if {![info exists branch_sum($branch)]} {
+        set branch_sum($branch)   0
+        set branch_count($branch) 0
+    }
+    incr branch_sum($branch) [lindex $cell 4]
+    incr branch_count($branch)
+}
+set keyed {}
+foreach cell $cells {
+    set branch [lindex $cell 5]
+    set mean   [expr {$branch_sum($branch) / $branch_count($branch)}]
+    lappend keyed [linsert $cell end $mean]
+}
+set ordered [lsort -integer -index 6 [lsort -index 5 [lsort -integer -index 4 $keyed]]]
+puts "scan_stitch: [array size branch_count] clock branches"
+
 set clk_cells {}
 set cfg_cells {}
-foreach cell [lsort -integer -index 4 $cells] {
+foreach cell $ordered {
     if {[lindex $cell 3] == "clk"} {
         lappend clk_cells $cell
     } else {

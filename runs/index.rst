@@ -1,0 +1,23 @@
+.. ==========================================================================
+.. index.rst  Run table
+.. ==========================================================================
+
+==========
+Run Table
+==========
+
+Each run that decided something has a record in this folder. The table below
+gives the last stage each run reached and its figures there. WNS and TNS are
+setup at SS and hold is the worst hold slack at FF, in ps. Overflow is the
+global-route overflow and DRC the detailed-route violation count. Area is the
+standard-cell area in um2 without the SRAMs. Figures after placement use
+estimated wires.
+
+===  ===================  ===================  ===  =======  =====  ========  ======  ======
+run  change               stage reached        WNS  TNS      hold   overflow  DRC     area
+===  ===================  ===================  ===  =======  =====  ========  ======  ======
+R01  first synthesis      synthesis            n/a  n/a      n/a    n/a       n/a     14,452
+R02  scan, placement      detailed placement   +49  0        -14.5  n/a       n/a     7,327
+R03  clock tree, no scan  first route pass     0    0        +10    0         12,840  n/a
+R03  clock tree, scan     clock tree (failed)  -65  -23,755  n/a    n/a       n/a     n/a
+===  ===================  ===================  ===  =======  =====  ========  ======  ======

@@ -1,0 +1,98 @@
+# Powassan-DPU dot-product engine
+
+`dpu` is the dot-product engine of one compute tile, hardened as one flat ASAP7
+macro at 900 MHz. Four FP32 multiplier lanes stream 32-element rows from four
+256x128 operand SRAMs against a vector held in a flop register file. The exact
+products are summed in an unnormalized adder tree and accumulated in an 82-bit
+base-16 pseudo-fixed-point accumulator with 16 guard bits. A normalizer rounds
+each dot product to FP32 and flags cancellation, and an exponent-based
+estimator reports an error bound. Two 256x128 partial-sum SRAMs hold up to 512
+interleaved dot products. The specification is [doc/spec.rst](doc/spec.rst),
+the ports, operations, registers and ordering rules are in
+[doc/interface.rst](doc/interface.rst), and the review record is in
+[doc/design_review.rst](doc/design_review.rst).
+
+![dpu after placement](doc/img/dpu_placed.png)
+
+The picture shows run R02 after detailed placement: the six SRAMs on the north
+edge, the M5/M6 grid and the standard-cell rows below.
+
+**Status: not signed off.** The design is placed at 1.111 ns with timing met at
+SS, but no routed database exists yet, so no full `signoff run` has been made.
+The clock tree step is the open front (section "Open items").
+
+## Targets and results
+
+All figures come from commit `HEAD` of this branch unless a run says
+otherwise. Placement figures use estimated wires and ideal clocks.
+
+| target | specification | result | run |
+|---|---|---|---|
+| clock | 1.111 ns at SS, 5% OCV, 30 ps | WNS +49 ps, TNS 0 after detailed placement | R02 |
+| setup after routing, hold at FF | no violation | open: not routed | R03 |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 | bench `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | `make latency` |
+| results against the model | bit-exact | 11 of 11 bench runs pass | `signoff --only bench` |
+| line and branch coverage | 90% | 99.6% and 99.6% | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| placed cells | estimate 52,000 | 46,484 after global placement; about 56,000 with the clock tree and hold buffers | R01, R02 |
+| starting utilization | 50% | 50.5% (52.8% with scan) | R02 |
+| aspect ratio | 1.6:1 | 216.3 by 135.0 um core | R02 |
+| SLVT share | at most 25% | 4.6% | `make vt-share`, R02 |
+| register-file read, address flop to operand flop | one cycle | +418 to +466 ps setup, +79 ps hold or more (placement) | R02 |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed | `make scan-sim`, R02 |
+| static IR drop | at most 2% per rail (estimate) | open: not analysed | |
+| DRC, LVS, antennas | clean | open: not routed | |
+
+## Open items
+
+- The clock tree leaves up to 100 ps of skew between gated branches, and hold
+  repair then needs about 10,000 buffers (run R03). The SRAM clocks are now hung
+  on an earlier tap, and scan chains follow the clock branches, which is the
+  run in progress at the end of this record.
+- Detailed routing of the unscanned design left 12,840 violations after its
+  first pass, three quarters of them M2 end-of-line keep-outs (R03). Global
+  routing now derates M2 and M3.
+- No full sign-off run, no IR analysis, no hand-off views.
+- The outline is not frozen yet, so RTL freeze is not declared.
+
+## Using the repository
+
+The tools are the ones installed on the machine: OpenROAD-flow-scripts with
+the asap7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout
+and the `signoff` command, which is the project's sign-off and is needed to
+run it. `build/` holds every generated file and is never committed.
+
+| command | does |
+|---|---|
+| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/dpu.toml` and the own checks |
+| `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
+
+The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
+`scripts/vt_share.tcl`, `scripts/report_regfile_slack.tcl`,
+`scripts/scan_shift_sim.py`, `scripts/reset_x_check.py` and
+`scripts/latency_probe.py`. Each fails when a tool, file or report it needs is
+missing.
+
+The four-state reset check runs Icarus on a netlist that Yosys flattens from
+the RTL with read_slang, because Icarus 13 cannot elaborate two constructs of
+the RTL (a genvar in an instance port expression and a member select on an
+array of structures).
+
+## Layout
+
+| path | contents |
+|---|---|
+| rtl/ | one module per file; `dpu` is the top |
+| tb/ | the self-checking testbench and simulation models of the kit cells |
+| model/ | the bit-exact reference model and the case generator |
+| tests/ | generated cases, model tests, latency and reset benches |
+| constraints/ | `dpu_func.sdc` and `dpu_shift.sdc` |
+| flow/ | ORFS configuration and hook scripts |
+| scripts/ | own checks and reports |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | specification, interface, review record |
+| runs/ | run table and run records |
