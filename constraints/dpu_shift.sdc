@@ -145,7 +145,6 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 # The clocks are asynchronous, so the crossing into clk has no hold check
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# Acknowledge into cfg_clk passes sync_2ff, with read data held stable, so one cfg_clk period bounds it
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# The clocks are asynchronous, so the crossing into cfg_clk has no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# No path runs from clk into cfg_clk while shifting. Chain 15 holds only
+# cfg_clk flops, and scan_en takes the acknowledge and read-data flops off
+# their functional inputs, so this mode needs no exception in that direction.
