@@ -469,8 +469,20 @@ Cells are LVT first, with SLVT on at most 25% of the cells.
 
 The core size follows from the frozen netlist. With ``C`` um2 of standard
 cells and ``6 x 1404.5`` um2 of SRAM at 50% utilization, the core area is
-``2(C + 8427)`` um2 and the width is ``sqrt(1.6 x area)``. For example,
-10,000 um2 of cells give a core of 243 by 152 um.
+``2(C + 8427)`` um2 and the width is ``sqrt(1.6 x area)``.
+
+The frozen netlist has ``C`` = 6,025 um2, which gives 28,904 um2. Rounded to
+whole rows of 0.270 um and sites of 0.054 um, the outline is given below.
+
+=====  ====================================  ========  =====
+box    corners (um)                          area um2  ratio
+=====  ====================================  ========  =====
+core   (1.026, 1.080) to (217.296, 136.080)  29,196    1.602
+die    (0, 0) to (218.323, 137.202)          29,954    1.591
+=====  ====================================  ========  =====
+
+The core is 216.270 by 135.000 um and the die 218.323 by 137.202 um. The die
+adds a margin of about 1 um for the pins.
 
 11. Lane count
 ==============

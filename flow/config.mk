@@ -58,10 +58,11 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 # ==============================================================================
 
-# Outline from utilization until the netlist is frozen, then CORE_AREA and
-# DIE_AREA take the place of these two lines.
-export CORE_UTILIZATION  = 50
-export CORE_ASPECT_RATIO = 0.625
+# Outline frozen with the RTL. The frozen netlist's 6,025 um2 of cells and
+# 8,427 um2 of SRAM fill 49.5% of this core, which is 1.602 times as wide as
+# it is tall, on whole rows and sites (specification section 10).
+export DIE_AREA  = 0 0 218.323 137.202
+export CORE_AREA = 1.026 1.080 217.296 136.080
 
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
