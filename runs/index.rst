@@ -13,11 +13,12 @@ global-route overflow and DRC the detailed-route violation count. Area is the
 standard-cell area in um2 without the SRAMs. Figures after placement use
 estimated wires.
 
-===  ===================  ===================  ===  =======  =====  ========  ======  ======
-run  change               stage reached        WNS  TNS      hold   overflow  DRC     area
-===  ===================  ===================  ===  =======  =====  ========  ======  ======
-R01  first synthesis      synthesis            n/a  n/a      n/a    n/a       n/a     14,452
-R02  scan, placement      detailed placement   +49  0        -14.5  n/a       n/a     7,327
-R03  clock tree, no scan  first route pass     0    0        +10    0         12,840  n/a
-R03  clock tree, scan     clock tree (failed)  -65  -23,755  n/a    n/a       n/a     n/a
-===  ===================  ===================  ===  =======  =====  ========  ======  ======
+===  ===================  ===================  =====  =======  =====  ========  ======  ======
+run  change               stage reached        WNS    TNS      hold   overflow  DRC     area
+===  ===================  ===================  =====  =======  =====  ========  ======  ======
+R01  first synthesis      synthesis            n/a    n/a      n/a    n/a       n/a     14,452
+R02  scan, placement      detailed placement   +49    0        -14.5  n/a       n/a     7,327
+R03  clock tree, no scan  first route pass     0      0        +10    0         12,840  n/a
+R03  clock tree, scan     clock tree (failed)  -65    -23,755  n/a    n/a       n/a     n/a
+R05  frozen, tree fixes   first route pass     +0.96  0        +6.9   0         14,832  7,798
+===  ===================  ===================  =====  =======  =====  ========  ======  ======

@@ -17,44 +17,50 @@ the ports, operations, registers and ordering rules are in
 The picture shows run R02 after detailed placement: the six SRAMs on the north
 edge, the M5/M6 grid and the standard-cell rows below.
 
-**Status: not signed off.** The design is placed at 1.111 ns with timing met at
-SS, but no routed database exists yet, so no full `signoff run` has been made.
-The clock tree step is the open front (section "Open items").
+**Status: not signed off.** RTL freeze is declared (commit `17a49e8`), and the outline is fixed. The
+frozen design passes the clock tree and global routing with setup met at SS,
+but detailed routing has not finished, so no routed database, GDS or full
+`signoff run` exists yet (section "Open items").
 
 ## Targets and results
 
-All figures come from commit `HEAD` of this branch unless a run says
-otherwise. Placement figures use estimated wires and ideal clocks.
+The RTL is frozen at commit `6711c69` (unchanged since). Figures of R01 to R04
+come from that RTL, and R05 used the flow of commit `01b7cdb`, whose outline the
+frozen configuration reproduces. Placement and global-route figures rest on
+estimated wires, and the SRAM figures on its abstract, typical-only model, so
+they are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 5% OCV, 30 ps | WNS +49 ps, TNS 0 after detailed placement | R02 |
-| setup after routing, hold at FF | no violation | open: not routed | R03 |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 | bench `test=workload` |
+| clock | 1.111 ns at SS, 5% OCV, 30 ps | WNS +0.96 ps, TNS 0 at global route | R05 |
+| hold | none at FF, 8 ps | worst +6.9 ps after the tree; 5,199 hold buffers | R05 |
+| setup and hold after routing | no violation | open: not routed | R05 |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 | R04, bench `test=workload` |
 | latency, last operand read to result | at most 19 cycles | 14 cycles | `make latency` |
-| results against the model | bit-exact | 11 of 11 bench runs pass | `signoff --only bench` |
-| line and branch coverage | 90% | 99.6% and 99.6% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| placed cells | estimate 52,000 | 46,484 after global placement; about 56,000 with the clock tree and hold buffers | R01, R02 |
-| starting utilization | 50% | 50.5% (52.8% with scan) | R02 |
-| aspect ratio | 1.6:1 | 216.3 by 135.0 um core | R02 |
-| SLVT share | at most 25% | 4.6% | `make vt-share`, R02 |
+| results against the model | bit-exact | 11 of 11 bench runs pass | R04 |
+| line and branch coverage | 90% | 99.6% and 99.6% | R04 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R04 |
+| cells | estimate 52,000 placed | 46,478 synthesized, 53,705 at global route | R01, R05 |
+| starting utilization | 50% | 49.5% (frozen outline) | spec section 10 |
+| outline, aspect ratio | 1.6:1 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um | spec section 10 |
+| SLVT share | at most 25% | 4.6% after placement | R02 |
 | register-file read, address flop to operand flop | one cycle | +418 to +466 ps setup, +79 ps hold or more (placement) | R02 |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed | `make scan-sim`, R02 |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed | R05, `make scan-sim` |
+| four-state reset | no unknown control output | none unknown | `make reset-x` |
 | static IR drop | at most 2% per rail (estimate) | open: not analysed | |
 | DRC, LVS, antennas | clean | open: not routed | |
 
 ## Open items
 
-- The clock tree leaves up to 100 ps of skew between gated branches, and hold
-  repair then needs about 10,000 buffers (run R03). The SRAM clocks are now hung
-  on an earlier tap, and scan chains follow the clock branches, which is the
-  run in progress at the end of this record.
-- Detailed routing of the unscanned design left 12,840 violations after its
-  first pass, three quarters of them M2 end-of-line keep-outs (R03). Global
-  routing now derates M2 and M3.
-- No full sign-off run, no IR analysis, no hand-off views.
-- The outline is not frozen yet, so RTL freeze is not declared.
+Each item below also stands in `signoff/pending`.
+
+- Detailed routing. The first pass leaves 13,000 to 15,000 violations, most
+  of them M2 end-of-line keep-outs at cell pins, and derating M2 and M3 in
+  global routing did not reduce them (R05). The next run pads cells by one
+  site in detailed placement.
+- No GDS, hand-off views, full sign-off run, IR analysis or register-file
+  port report on a routed database.
+- `runs/signoff.csv` does not exist until the first full sign-off run.
 
 ## Using the repository
 
