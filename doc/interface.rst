@@ -125,7 +125,10 @@ addr     name          access  reset     function
 =======  ============  ======  ========  ========================================
 
 IDLE is 1 when no operation is queued, no row is in flight and the result
-queue is empty.
+queue is empty, so a result waiting at the port with ``res_ready`` low keeps
+it at 0. IDLE reads 0 while ``rst_n`` is asserted. A write also returns the
+register's previous value on ``cfg_rdata``. When an unlisted opcode arrives
+in the cycle of a write that clears BAD_OP, BAD_OP stays set.
 
 5. Ordering
 ===========

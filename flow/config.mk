@@ -60,7 +60,7 @@ export SYNTH_ARGS = -noabc
 
 # Outline frozen with the RTL. The frozen netlist's 6,025 um2 of cells and
 # 8,427 um2 of SRAM fill 49.5% of this core, which is 1.602 times as wide as
-# it is tall, on whole rows and sites (specification section 10).
+# it is tall, on whole rows and sites.
 export DIE_AREA  = 0 0 218.323 137.202
 export CORE_AREA = 1.026 1.080 217.296 136.080
 
