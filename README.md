@@ -71,7 +71,7 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
+| `make ci` | the landing checks that `.ci/run` calls (24 minutes on a clean clone with an empty HOME at commit `17a49e8`, all passing): model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/dpu.toml` and the own checks |
