@@ -55,7 +55,14 @@ R03::
 
 The derating moved wire to M4 but left the M2 end-of-line keep-outs as they
 were, so they come from pin access between neighbouring cells, not from
-congestion. The next run pads the cells by one site in detailed placement
-(``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``), which spaces the M1 pins that the
-M2 ends compete for. The route did not finish in this run, so no routed
-database, GDS or sign-off run exists.
+congestion. Unlike R03 the route was left to run, and the first optimization
+pass (37 minutes) brought the count down by a factor of seven::
+
+    [INFO DRT-0199]   Number of violations = 2179.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+The route was still running when this record was written, so no routed
+database, GDS or sign-off run exists. The next run also pads the cells by one
+site in detailed placement (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``), which
+spaces the M1 pins that the M2 ends compete for and should shorten the first
+two passes.
