@@ -20,5 +20,5 @@ R01  first synthesis      synthesis            n/a    n/a      n/a    n/a       
 R02  scan, placement      detailed placement   +49    0        -14.5  n/a       n/a     7,327
 R03  clock tree, no scan  first route pass     0      0        +10    0         12,840  n/a
 R03  clock tree, scan     clock tree (failed)  -65    -23,755  n/a    n/a       n/a     n/a
-R05  frozen, tree fixes   second route pass    +0.96  0        +6.9   0         2,179   7,798
+R05  frozen, tree fixes   third route pass     +0.96  0        +6.9   0         1,608   7,798
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

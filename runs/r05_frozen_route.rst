@@ -60,6 +60,11 @@ pass (37 minutes) brought the count down by a factor of seven::
 
     [INFO DRT-0199]   Number of violations = 2179.
     [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1608.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+
+The second optimization pass took 22 minutes and removed only a quarter of
+what was left, so the remaining violations are the hard ones.
 
 The route was still running when this record was written, so no routed
 database, GDS or sign-off run exists. The next run also pads the cells by one

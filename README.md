@@ -57,7 +57,8 @@ Each item below also stands in `signoff/pending`.
 - Detailed routing. The first pass leaves 13,000 to 15,000 violations, most
   of them M2 end-of-line keep-outs at cell pins, and derating M2 and M3 in
   global routing did not reduce them. The route converges, though: the next
-  pass left 2,179 (R05), but it takes over an hour on 14 threads. The next
+  passes left 2,179 and then 1,608 (R05), and they take over an hour on 14
+  threads. The next
   run pads cells by one site in detailed placement.
 - No GDS, hand-off views, full sign-off run, IR analysis or register-file
   port report on a routed database.
