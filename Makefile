@@ -10,6 +10,9 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 THREADS  := 8
+# Detailed routing runs alone and takes most of the flow's time, so it gets
+# all but one of the machine's 15 cores. Its result depends on the count.
+ROUTE_THREADS := 14
 ORFS_DIR := $(CURDIR)/build/orfs
 RESULTS  := $(ORFS_DIR)/results/asap7/dpu/base
 LOGS     := $(ORFS_DIR)/logs/asap7/dpu/base
@@ -24,9 +27,9 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 HOOKS    := flow/scripts
 RTL      := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan global-place place cts route final gds views \
-        ci-flow early check-floorplan vt-share regfile-slack signoff clean FORCE \
-        model-test cases-check function reset-x latency scan-sim own-checks ci
+.PHONY: all synth floorplan global-place place cts route eco final gds views \
+        ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
+        model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci
 
 all: views
 
@@ -63,6 +66,9 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 	$(call content_sum,$(STAMPS)/cts.sum,$(HOOKS)/global_route_pre.tcl)
 
+$(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
+	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl)
+
 $(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(STAMPS)/route.sum,)
 
@@ -97,7 +103,14 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-route
+	touch $@
+
+# Timing ECO on the routed database: 5_3_fillcell.odb in, 5_route.odb out.
+# Not yet in the chain to final: its detailed route re-lays every net instead
+# of the changed ones (runs/r06), which costs as much as the route itself.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
@@ -114,6 +127,7 @@ global-place: $(STAMPS)/global-place.done
 place:        $(STAMPS)/place.done
 cts:          $(STAMPS)/cts.done
 route:        $(STAMPS)/route.done
+eco:          $(STAMPS)/eco.done
 final:        $(STAMPS)/final.done
 gds:          $(STAMPS)/gds.done
 
@@ -188,11 +202,24 @@ own-checks: reset-x latency scan-sim
 # Landing checks, as .ci/run calls them
 ci: model-test cases-check function reset-x latency ci-flow scan-sim early
 
+# The own checks run whatever the sign-off verdict, and the target fails if
+# any of them or the sign-off run failed.
 signoff: views
-	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS)
-	$(MAKE) --no-print-directory regfile-slack
-	DPU_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory regfile-slack || status=1; \
+	$(MAKE) --no-print-directory vt-share-final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory reset-x latency scan-sim scan-sim-final || status=1; \
+	exit $$status
+
+vt-share-final: $(STAMPS)/final.done
+	mkdir -p $(CHECKS)
+	DPU_DB=$(RESULTS)/6_final.odb $(OPENROAD) -log $(CHECKS)/vt_share_final.log scripts/vt_share.tcl
+
+scan-sim-final: $(STAMPS)/final.done
+	python3 scripts/scan_shift_sim.py --results $(RESULTS) --netlist $(RESULTS)/6_final.v \
+	    --work build/scan_sim_final
 
 clean:
 	rm -rf $(ORFS_DIR) $(STAMPS) $(VIEWS) $(CHECKS) build/signoff

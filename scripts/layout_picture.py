@@ -38,15 +38,34 @@ if args.layout.endswith(".def"):
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(args.layout, options, True)
 view.max_hier()
 view.add_missing_layers()
 
 # Routing obstructions, labels and vias hide the cells, so they stay off
 hidden = (".BLK", ".LABEL", "V")
+
+# In a GDS the cells' wells and implants cover the whole core, so only the
+# routing metals are drawn, each in its own colour (GDS layer, datatype 0).
+metals = {20: 0x4060ff, 30: 0x20b020, 40: 0xd02020, 50: 0xc08000, 60: 0x8040c0, 70: 0x00a0a0}
+is_gds = args.layout.endswith(".gds")
+
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
+    if is_gds:
+        key = props.source_layer if props.source_datatype == 0 else None
+        props.visible = key in metals
+        if props.visible:
+            props.fill_color = metals[key]
+            props.frame_color = metals[key]
+            props.dither_pattern = 0
+            props.transparent = False
+            props.width = 0
+        view.set_layer_properties(layer, props)
+        layer.next()
+        continue
     name = props.source_name if hasattr(props, "source_name") else ""
     info = view.cellview(props.cellview()).layout().get_info(props.layer_index()) if props.layer_index() >= 0 else None
     label = info.name if info is not None and info.name else name

@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database, ahead of metal fill and the final report
+# ------------------------------------------------------------------------------
+#
+# Reads 5_3_fillcell.odb, extracts it, and times setup at the slow corner and
+# hold at the fast one from the extracted parasitics. Where an endpoint fails,
+# timing repair adds or resizes cells with every other cell locked, only the
+# nets of the changed cells lose their wires, and the router reroutes them
+# incrementally. The result is 5_route.odb, which the final stages read. With
+# nothing to repair the database is written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+foreach name {DPU_SDC RCX_RULES FILL_CELLS HOLD_SLACK_MARGIN} {
+    if {![info exists ::env($name)]} {
+        error "eco.tcl: $name is not set"
+    }
+}
+set block  [ord::get_db_block]
+set spef   $::env(RESULTS_DIR)/5_4_eco_pre.spef
+
+set ::clock_tree_built 1
+source $::env(DPU_SDC)
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Extracted timing
+# ==============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+proc report_eco {stage} {
+    set setup [sta::worst_slack -max -scene slow]
+    set hold  [sta::worst_slack -min -scene fast]
+    puts [format "eco.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps at fast" \
+              $stage $setup $hold]
+    report_tns -digits 2
+    return [list $setup $hold]
+}
+
+lassign [report_eco "before"] setup_before hold_before
+# Hold is repaired to the flow's margin, which leaves room for the top level.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+    puts "eco.tcl: nothing to repair, 5_route.odb is the routed database unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# ==============================================================================
+# Repair with the placed cells locked
+# ==============================================================================
+
+# Fillers go first: locked ones would stay and leave no free site.
+remove_fillers
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# The same layer derating as the flow's global route
+source $::env(DPU_HOOKS)/global_route_pre.tcl
+global_route -start_incremental
+
+if {$setup_before < 0} {
+    repair_timing -setup -skip_pin_swap -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets of every new, resized or moved cell lose their wires
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set now [list [[$inst getMaster] getName] $x $y]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed_cells
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco.tcl: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets rerouted"
+
+# The other nets' detailed wires fill many routing cells, so the incremental
+# global route reports congestion where the detailed router still finds room.
+global_route -end_incremental -allow_congestion
+
+# The same router settings as the flow's detailed route
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+    error "eco.tcl: nets are left unrouted after the ECO"
+}
+
+# ==============================================================================
+# Result
+# ==============================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_post.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_post.spef
+}
+report_eco "after"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
