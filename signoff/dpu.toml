@@ -37,6 +37,27 @@ output_ns = [0.0, 0.5]
 [[macro]]
 name = "fakeram_256x128"
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["op_data[30]", "op_data[29]", "op_data[28]", "op_data[27]", "op_data[26]",
+          "op_data[25]", "op_data[24]", "op_data[23]", "op_data[22]", "op_data[21]",
+          "op_data[20]", "op_data[19]", "op_data[18]", "op_data[17]", "op_data[16]",
+          "op_data[15]", "op_data[14]", "op_data[13]", "op_data[12]", "op_data[11]",
+          "op_data[10]", "op_data[9]", "op_data[8]", "op_data[7]", "op_data[6]",
+          "op_data[5]", "op_data[4]", "op_data[3]", "op_data[2]", "op_data[1]", "op_data[0]"]
+reason = "bits 30 to 0 of the operation word carry no field and are ignored (interface, section 2)"
+
+# Synthesis maps the unpacked delay lines count_pipe[4:9] and
+# exp_max_pipe[4:9] of the error bound as memories and packs two stages into
+# each register word, so their registers reach the netlist under other names.
+# Bits 1 and 0 of the normalizer's exp_bias_s11 always load 1 (16 x acc_exp
+# minus 189 ends in binary 11), and synthesis replaces them by the constant.
+[[retimed]]
+registers = ["u_dot_path.u_error_bound.count_pipe", "u_dot_path.u_error_bound.exp_max_pipe",
+             "u_dot_path.u_normalizer.exp_bias_s11[1]", "u_dot_path.u_normalizer.exp_bias_s11[0]"]
+reason    = "synthesis packs the bound's two delay lines two stages to a register word, and replaces two normalizer bits that always load 1 by the constant"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
@@ -56,17 +77,18 @@ modes  = ["func"]
 reason = "outside reset pins, each synchronized by reset_sync in its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode holds every asynchronous reset inactive while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_bridge.req_q*", "u_cfg_bridge.ack_q*"]
 reason = "four-phase request and acknowledge of the register port"
 
+# The request fields' registers take the names of the bridge outputs that
+# they drive (write, addr, wdata) in the netlist.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_bridge.write_q*", "u_cfg_bridge.addr_q*", "u_cfg_bridge.wdata_q*", "u_cfg_bridge.rdata_q*"]
-reason = "held stable from the request to the acknowledge and taken under the synchronized request or acknowledge"
+from   = ["u_cfg_bridge.write", "u_cfg_bridge.addr", "u_cfg_bridge.wdata"]
+reason = "held from the edge that raises the request until the acknowledge, and read under the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.rdata_q"]
+reason = "held from the read until the next request, and taken under the clock gate that the synchronized acknowledge opens"

@@ -12,57 +12,71 @@ the ports, operations, registers and ordering rules are in
 [doc/interface.rst](doc/interface.rst), and the review record is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![dpu after placement](doc/img/dpu_placed.png)
+![dpu after routing](doc/img/dpu_routed.png)
 
-The picture shows run R02 after detailed placement: the six SRAMs on the north
-edge, the M5/M6 grid and the standard-cell rows below.
+The picture is the routed GDS of run R06, routing metals only (M2 blue, M3
+green, M4 red, M5 ochre, M6 violet, M7 teal): the six SRAMs on the north
+edge with M6 buses over them, and the logic below and between them.
 
-**Status: not signed off.** RTL freeze is declared (commit `17a49e8`), and the outline is fixed. The
-frozen design passes the clock tree and global routing with setup met at SS,
-but detailed routing has not finished, so no routed database, GDS or full
-`signoff run` exists yet (section "Open items").
+**Status: not signed off.** The full design is routed and streamed to GDS,
+and a full `signoff run` in both modes (func and shift) at every corner gives
+SIGNOFF OPEN: every check passes except hold at two scan-input endpoints and
+the static drop on VSS at one SRAM, which stand in `signoff/pending` (section
+"Open items"). RTL freeze is declared (commit `17a49e8`) and the outline is
+fixed.
 
 ## Targets and results
 
-The RTL is frozen at commit `6711c69` (unchanged since). Figures of R01 to R04
-come from that RTL, and R05 used the flow of commit `01b7cdb`, whose outline the
-frozen configuration reproduces. Placement and global-route figures rest on
-estimated wires, and the SRAM figures on its abstract, typical-only model, so
-they are estimates.
+The RTL is frozen at commit `6711c69` (unchanged since). The routed database
+of R06 was built by the flow of commit `9f7c5c3`, whose flow inputs equal the
+current ones but for one comment. Sign-off figures come from the full run
+`signoff run signoff/dpu.toml` on that database with the configuration of
+the commit that added `runs/signoff.csv`. Figures that rest on the SRAM's
+abstract, typical-only model (paths through the SRAMs, power, IR drop) are
+estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 5% OCV, 30 ps | WNS +0.96 ps, TNS 0 at global route | R05 |
-| hold | none at FF, 8 ps | worst +6.9 ps after the tree; 5,199 hold buffers | R05 |
-| setup and hold after routing | no violation | open: not routed | R05 |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 | R04, bench `test=workload` |
-| latency, last operand read to result | at most 19 cycles | 14 cycles | `make latency` |
-| results against the model | bit-exact | 11 of 11 bench runs pass | R04 |
-| line and branch coverage | 90% | 99.6% and 99.6% | R04 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R04 |
-| cells | estimate 52,000 placed | 46,478 synthesized, 53,705 at global route | R01, R05 |
-| starting utilization | 50% | 49.5% (frozen outline) | spec section 10 |
+| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +46.0 ps at SS (+186 ps TT, +266 ps FF), extracted | R06 sign-off |
+| hold | none at FF, 8 ps | **open**: 2 of 17,309 endpoints miss, -12.2 ps at SS, -7.8 ps at FF (scan_in[2] path) | R06 sign-off |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 | R06 sign-off, bench `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | R06, `make latency` |
+| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the final netlist 22 of 22 | R06 sign-off |
+| final netlist against RTL and synthesis | equal | equiv passes; rtl passes, 98 of 26,412 points on 20,000 random cycles | R06 sign-off |
+| line and branch coverage | 90% | 99.6% and 99.6% | R06 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R06 sign-off |
+| cells | estimate 52,000 placed | 46,472 synthesized, 53,705 placed and routed | R06 sign-off |
+| starting utilization | 50% | 49.5% (frozen outline); 55.6% routed | spec section 10, R06 |
 | outline, aspect ratio | 1.6:1 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um | spec section 10 |
-| SLVT share | at most 25% | 4.6% after placement | R02 |
-| register-file read, address flop to operand flop | one cycle | +418 to +466 ps setup, +79 ps hold or more (placement) | R02 |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed | R05, `make scan-sim` |
-| four-state reset | no unknown control output | none unknown | `make reset-x` |
-| static IR drop | at most 2% per rail (estimate) | open: not analysed | |
-| DRC, LVS, antennas | clean | open: not routed | |
+| SLVT share | at most 25% | 4.6% of 53,705 cells on the final database | R06, `make vt-share-final` |
+| register-file read, address flop to operand flop | one cycle | setup +171.9 to +269.1 ps at SS, hold +98.4 ps or more at FF, extracted | R06, `make regfile-slack` |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R06, `make scan-sim-final` |
+| four-state reset | no unknown control output | none unknown | R06, `make reset-x` |
+| static IR drop | at most 2% per rail (estimate) | **open**: VDD 1.40%, VSS 2.27% at one SRAM | R06 sign-off |
+| DRC, LVS, antennas | clean | DRC: 0 (on 62 of 308 windows; 24,007 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit, the router's own check finds none | R06 sign-off |
+| power | (reported) | 55.4 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R06 sign-off |
 
 ## Open items
 
 Each item below also stands in `signoff/pending`.
 
-- Detailed routing. The first pass leaves 13,000 to 15,000 violations, most
-  of them M2 end-of-line keep-outs at cell pins, and derating M2 and M3 in
-  global routing did not reduce them. The route converges, though: the next
-  passes left 2,179 and then 1,608 (R05), and they take over an hour on 14
-  threads. The next
-  run pads cells by one site in detailed placement.
-- No GDS, hand-off views, full sign-off run, IR analysis or register-file
-  port report on a routed database.
-- `runs/signoff.csv` does not exist until the first full sign-off run.
+- Hold at two endpoints: `scan_in[2]` to the scan input of
+  `u_regfile.entries[394]` misses by 12.2 ps at SS and 7.8 ps at FF, in both
+  modes; the capturing leaf is clocked 53 ps after the mean arrival that the
+  port delay counts from. The flow repairs hold on estimated wires before
+  routing, and routing moved the leaves. The scripted ECO stage
+  (`flow/scripts/eco.tcl`, `make eco`) inserts the hold buffers on the
+  routed database, but its detailed route laid every net again instead of
+  the changed ones, which costs as much as the route, and it was stopped
+  (runs/r06). It stays outside the chain to the final database until that
+  is mended.
+- Static drop on VSS: 2.27% (15.9 mV) at the supply pins of
+  `u_operand_banks.u_obank2`, against 2%; the other SRAMs read 1.55 to 1.60%
+  and VDD 1.40%. The cause of that SRAM's extra drop is not yet found. The
+  figure rests on 4 mW per SRAM and is an estimate.
+- The route takes two hours on 14 threads (seven passes, 14,832 violations
+  in the first); cell padding in detailed placement, which could shorten
+  it, has not been tried.
 
 ## Using the repository
 
@@ -76,7 +90,9 @@ run it. `build/` holds every generated file and is never committed.
 | `make ci` | the landing checks that `.ci/run` calls (24 minutes on a clean clone with an empty HOME at commit `17a49e8`, all passing): model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | rebuilds everything to GDS, runs `signoff run signoff/dpu.toml` and the own checks |
+| `make eco` | timing ECO on the routed database (not yet in the chain, see "Open items") |
+| `make signoff` | rebuilds everything to GDS and the views (about three hours, two of them detailed routing on 14 threads), runs `signoff run signoff/dpu.toml` (about an hour) and every own check, and fails if any of them fails |
+| `make regfile-slack`, `vt-share-final`, `scan-sim-final` | own checks on the final database and netlist |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
 
 The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
