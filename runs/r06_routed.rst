@@ -123,8 +123,15 @@ The run of record ends SIGNOFF OPEN, with two misses:
 - IR drop: VSS 2.27% (15.9 mV) at the supply pins of
   ``u_operand_banks.u_obank2``; VDD 1.40% at worst. The other five SRAMs
   read 1.55 to 1.60% on VSS, so obank2's connection carries about 4.7 mV more
-  than its neighbours'; the cause is not yet found. The figure rests on
-  4 mW per SRAM and the SRAM's abstract, and is an estimate.
+  than its neighbours'. The figure rests on 4 mW per SRAM and the SRAM's
+  abstract, and is an estimate. A count of the supply vias over each SRAM
+  in the final database (an openroad session, not committed) gives the
+  cause: 48 M6-to-M7 VSS vias over every SRAM but obank2, which has 32.
+  The M7 supply pairs repeat every 5.76 um and an SRAM is 16.72 um wide, so
+  two or three VSS lines cross it by where it sits. Over obank1
+  (x 47.071 to 63.791) they run at 47.376, 53.136 and 58.896 um; over
+  obank2 (x 82.441 to 99.161) only at 87.696 and 93.456 um, the next ones
+  (81.936 and 99.216 um) falling just outside it.
 
 Setup is met with +46.0 ps at SS (+186 ps at TT, +266 ps at FF). Equivalence
 with the synthesized netlist, the bench (15 items), gate-level simulation,
@@ -159,5 +166,6 @@ floorplan (``check-floorplan``)       all checks pass
 
 The hold miss needs either the ECO's detailed route to reroute only the
 changed nets, or a hold margin in the flow that covers what routing moves
-(the ECO saw up to about 20 ps) and a new route. The VSS drop needs a look at
-obank2's supply connection in the grid.
+(the ECO saw up to about 20 ps) and a new route. The VSS drop needs the SRAMs placed
+at one phase of the 5.76 um supply pitch, so that three VSS and three VDD
+lines cross each.

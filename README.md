@@ -72,7 +72,10 @@ Each item below also stands in `signoff/pending`.
   is mended.
 - Static drop on VSS: 2.27% (15.9 mV) at the supply pins of
   `u_operand_banks.u_obank2`, against 2%; the other SRAMs read 1.55 to 1.60%
-  and VDD 1.40%. The cause of that SRAM's extra drop is not yet found. The
+  and VDD 1.40%. The M7 supply pairs repeat every 5.76 um and an SRAM is
+  16.72 um wide, so two or three VSS lines cross an SRAM depending on where
+  it sits: over obank2 only two do (32 M6-to-M7 VSS vias against 48 at each
+  other SRAM). The next run places the SRAMs at one phase of that pitch. The
   figure rests on 4 mW per SRAM and is an estimate.
 - The route takes two hours on 14 threads (seven passes, 14,832 violations
   in the first); cell padding in detailed placement, which could shorten
