@@ -79,6 +79,21 @@ design:
   (``make eco`` runs it) until its detailed route reroutes only the nets of
   the changed cells.
 
+A probe afterwards loaded the unchanged ``5_3_fillcell.odb`` in a fresh
+session (which holds the global routes too) and ran the detailed router on
+6 threads. It reported no violation at 10% of the first pass, after 6
+minutes, and was stopped there::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+
+So the router keeps wires that agree with their guides, and the guides that
+the ECO's incremental global route rewrote are the likely cause of the
+re-laid nets; that route had reported congestion, since it counts the
+detailed wires of the other nets. This is not yet confirmed. The probe also
+shows that even a pass with nothing to repair visits every routing tile,
+about 25 minutes on 14 threads.
+
 The final database is therefore the route of section 2 without an ECO.
 
 4. Sign-off
