@@ -77,6 +77,9 @@ Each item below also stands in `signoff/pending`.
   it sits: over obank2 only two do (32 M6-to-M7 VSS vias against 48 at each
   other SRAM). The next run places the SRAMs at one phase of that pitch. The
   figure rests on 4 mW per SRAM and is an estimate.
+- `make signoff` has not yet been run end to end from a clean checkout. The
+  R06 database was built in stages: R05 ran the flow to global route, and
+  R06 continued from that database with the flow's own stage targets.
 - The route takes two hours on 14 threads (seven passes, 14,832 violations
   in the first); cell padding in detailed placement, which could shorten
   it, has not been tried.
