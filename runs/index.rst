@@ -23,4 +23,5 @@ R03  clock tree, no scan  first route pass     0      0        +10    0         
 R03  clock tree, scan     clock tree (failed)  -65    -23,755  n/a    n/a       n/a     n/a
 R05  frozen, tree fixes   third route pass     +0.96  0        +6.9   0         1,608   7,798
 R06  route to the end     GDS, full sign-off   +46.0  0        -7.8   0         0       7,798
+R07  SRAMs on M7 phase    global placement     n/a    n/a      n/a    n/a       n/a     7,328
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

@@ -347,6 +347,42 @@ if {!$supply_shapes} {
     pass "$supply_shapes M7 supply shapes, none on a reserved track"
 }
 
+# ==============================================================================
+# Supply lines over the SRAMs
+# ==============================================================================
+
+# Each SRAM's grid reaches M7 through M6-to-M7 vias. Three VDD and three VSS
+# lines cross each SRAM when it sits at the planned phase of the 5.76 um
+# supply pitch; with two, its drop rises by about half (R06).
+set min_lines 3
+set line_count 0
+set failures_before $failures
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set lines [dict create]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] || [via_top_layer $wire] ne $top_layer} continue
+                set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                dict set lines $x 1
+            }
+        }
+        incr line_count
+        if {[dict size $lines] < $min_lines} {
+            fail "[dict size $lines] $net_name lines on M7 reach [$inst getName], expected $min_lines"
+        }
+    }
+}
+if {$line_count != 12} {
+    fail "supply lines counted over [expr {$line_count / 2}] SRAMs, expected 6"
+} elseif {$failures == $failures_before} {
+    pass "every SRAM has at least $min_lines VDD and $min_lines VSS lines on M7 joined to its grid"
+}
+
 if {$failures} {
     error "check_floorplan.tcl: $failures checks failed"
 }

@@ -48,11 +48,42 @@ set pairs {
     {u_pbank0 u_pbank1}
 }
 
+# The M7 supply pairs repeat every 5.76 um (pdn.tcl), and an SRAM is 16.72 um
+# wide, so two or three pairs cross it depending on where it sits. Each
+# channel is moved by less than half that pitch so that three VDD and three
+# VSS lines cross both of its SRAMs: the first VDD line lies 3.65 um inside
+# the west SRAM, and 1.49 um inside the east one, which is 36.72 um further.
+set m7       [[ord::get_db_tech] findLayer M7]
+set tracks   [$block findTrackGrid $m7]
+if {$tracks eq "NULL" || [$tracks getNumGridPatternsX] != 1} {
+    error "floorplan.tcl: expected one vertical M7 track pattern"
+}
+lassign [$tracks getGridPatternX 0] first_track track_count track_pitch
+set vdd_track [expr {$first_track + $track_pitch}]
+while {$vdd_track - $track_pitch / 2 < [$core xMin]} {
+    incr vdd_track [expr {3 * $track_pitch}]
+}
+set supply_x     [expr {double($vdd_track) / $dbu}]
+set supply_pitch 5.76
+set west_phase   3.65
+
 set channels {}
 set column 0
 foreach pair $pairs {
     lassign $pair west_bank east_bank
     set centre [expr {$core_left + (2 * $column + 1) * $core_width / 6.0}]
+    set west_left [expr {$centre - $channel_width / 2 - $sram_width}]
+    set phase [expr {fmod($supply_x - $west_left, $supply_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $supply_pitch}]
+    }
+    set shift [expr {$phase - $west_phase}]
+    if {$shift > $supply_pitch / 2} {
+        set shift [expr {$shift - $supply_pitch}]
+    } elseif {$shift <= -$supply_pitch / 2} {
+        set shift [expr {$shift + $supply_pitch}]
+    }
+    set centre [expr {$centre + $shift}]
     set channel_left  [expr {$centre - $channel_width / 2}]
     set channel_right [expr {$centre + $channel_width / 2}]
 

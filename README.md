@@ -28,8 +28,10 @@ fixed.
 ## Targets and results
 
 The RTL is frozen at commit `6711c69` (unchanged since). The routed database
-of R06 was built by the flow of commit `9f7c5c3`, whose flow inputs equal the
-current ones but for one comment. Sign-off figures come from the full run
+of R06 was built by the flow of commit `9f7c5c3`. Since then R07 has moved
+the SRAMs by up to 2.9 um in `flow/scripts/floorplan.tcl` (to mend the VSS
+drop below), checked through global placement only, so the current flow
+has not been routed yet. Sign-off figures come from the full run
 `signoff run signoff/dpu.toml` on that database with the configuration of
 the commit that added `runs/signoff.csv`. Figures that rest on the SRAM's
 abstract, typical-only model (paths through the SRAMs, power, IR drop) are
@@ -75,8 +77,10 @@ Each item below also stands in `signoff/pending`.
   and VDD 1.40%. The M7 supply pairs repeat every 5.76 um and an SRAM is
   16.72 um wide, so two or three VSS lines cross an SRAM depending on where
   it sits: over obank2 only two do (32 M6-to-M7 VSS vias against 48 at each
-  other SRAM). The next run places the SRAMs at one phase of that pitch. The
-  figure rests on 4 mW per SRAM and is an estimate.
+  other SRAM). R07 places the SRAMs at one phase of that pitch, and the
+  floorplan check now requires three lines of each supply over every SRAM
+  and passes; the drop is measured again at the next routed run. The figure
+  rests on 4 mW per SRAM and is an estimate.
 - `make signoff` has not yet been run end to end from a clean checkout. The
   R06 database was built in stages: R05 ran the flow to global route, and
   R06 continued from that database with the flow's own stage targets.
@@ -93,7 +97,7 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls (24 minutes on a clean clone with an empty HOME at commit `17a49e8`, all passing): model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
+| `make ci` | the landing checks that `.ci/run` calls (31 minutes on a clean clone with an empty HOME at commit `71e9eb1`, with other jobs running alongside; all passing): model tests, case check, bench, coverage and mutants, four-state reset, latency, the flow through global placement with the floorplan and SLVT checks, scan shift, and `signoff --early` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make eco` | timing ECO on the routed database (not yet in the chain, see "Open items") |
