@@ -421,7 +421,12 @@ space, and an M7 wire wider than 0.032 um needs 0.072 um of spacing. The M7
 supply lines are therefore minimum-width wires on free tracks, and M5 and M6
 carry the current across the block. The static IR analysis is fed at the
 crossings of the M7 lines with the chip's M8 straps, which are assumed every
-20 um. The SRAMs join the grid through a macro grid on M5 and M6.
+20 um. The SRAMs join the grid through a macro grid on M5 and M6, which meets
+the M7 lines where they cross an SRAM. The VDD and VSS lines repeat as a pair
+every 5.76 um, and an SRAM is 16.72 um wide, so two or three lines of each
+supply cross it depending on where it sits. Each SRAM pair's channel is
+therefore moved by less than half that pitch, so that three lines of each
+supply cross every SRAM; with two, the SRAM's drop rises by about half.
 
 The static drop must stay within 2% per rail with 4 mW per SRAM. The SRAM
 model is abstract and typical-only, so the drop is an estimate.
