@@ -87,10 +87,19 @@ minutes, and was stopped there::
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 10% with 0 violations.
 
-So the router keeps wires that agree with their guides, and the guides that
-the ECO's incremental global route rewrote are the likely cause of the
-re-laid nets; that route had reported congestion, since it counts the
-detailed wires of the other nets. This is not yet confirmed. The probe also
+A second probe ran the incremental global route with no change in between
+(with the flow's derating), and then the detailed router on 8 threads::
+
+    [INFO GRT-0014] Routed nets: 0
+        Completing 10% with 0 violations.
+
+So the router keeps wires that agree with their guides, and an incremental
+global route with nothing dirty changes no guide. In the ECO, 311 nets were
+dirty and the incremental global route reported congestion; rerouting the
+nets that cross congested cells as well would rewrite many guides, which is
+the likely cause of the re-laid nets. This is not yet confirmed. Next
+attempts: the ECO's global route without the derating, or guides written
+for the changed nets alone. The probe also
 shows that even a pass with nothing to repair visits every routing tile,
 about 25 minutes on 14 threads.
 
