@@ -79,29 +79,32 @@ design:
   (``make eco`` runs it) until its detailed route reroutes only the nets of
   the changed cells.
 
-A probe afterwards loaded the unchanged ``5_3_fillcell.odb`` in a fresh
-session (which holds the global routes too) and ran the detailed router on
-6 threads. It reported no violation at 10% of the first pass, after 6
-minutes, and was stopped there::
+Three probes followed, each stopped early:
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 10% with 0 violations.
+- the unchanged ``5_3_fillcell.odb`` (which holds the global routes too),
+  routed again in a fresh session on 6 threads;
+- the same after an incremental global route with nothing changed, on 8
+  threads (``[INFO GRT-0014] Routed nets: 0``);
+- the ECO again on 14 threads, with the flow's layer derating left out of
+  its global route.
 
-A second probe ran the incremental global route with no change in between
-(with the flow's derating), and then the detailed router on 8 threads::
+The router's counts at each checkpoint of its first pass were:
 
-    [INFO GRT-0014] Routed nets: 0
-        Completing 10% with 0 violations.
+=========================  =====  =====  ===========  ===========
+run                        10%    20%    30%          40%
+=========================  =====  =====  ===========  ===========
+ECO, with derating         0      0      516,564      516,564
+ECO, without derating      0      0      516,564      (stopped)
+unchanged, router only     0      (stopped)
+unchanged, empty GRT       0      (stopped)
+=========================  =====  =====  ===========  ===========
 
-So the router keeps wires that agree with their guides, and an incremental
-global route with nothing dirty changes no guide. In the ECO, 311 nets were
-dirty and the incremental global route reported congestion; rerouting the
-nets that cross congested cells as well would rewrite many guides, which is
-the likely cause of the re-laid nets. This is not yet confirmed. Next
-attempts: the ECO's global route without the derating, or guides written
-for the changed nets alone. The probe also
-shows that even a pass with nothing to repair visits every routing tile,
-about 25 minutes on 14 threads.
+The jump to the same 516,564 with and without the derating shows that the
+derating is not the cause. The two probes without a change were stopped
+before 30%, so it is not known whether an unchanged database shows the same
+jump; that is the next probe. The probes also show that even a pass with
+little to repair visits every routing tile, 25 minutes or more on 14
+threads.
 
 The final database is therefore the route of section 2 without an ECO.
 

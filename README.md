@@ -70,10 +70,10 @@ The first two items stand in `signoff/pending` with their figures.
   (`flow/scripts/eco.tcl`, `make eco`) inserts the hold buffers on the
   routed database, but its detailed route laid every net again instead of
   the changed ones, which costs as much as the route, and it was stopped
-  (runs/r06). The router alone keeps the wires of an unchanged routed
-  database, so the ECO's incremental global route, which reports congestion
-  and rewrites guides, is the likely cause; this is not yet confirmed. The
-  stage stays outside the chain to the final database until it is mended.
+  (runs/r06). Its violation count jumps from 0 to 516,564 at 30% of the
+  first pass with and without the global route's derating; whether an
+  unchanged database does the same is not yet known. The stage stays
+  outside the chain to the final database until this is mended.
 - Static drop on VSS: 2.27% (15.9 mV) at the supply pins of
   `u_operand_banks.u_obank2`, against 2%; the other SRAMs read 1.55 to 1.60%
   and VDD 1.40%. The M7 supply pairs repeat every 5.76 um and an SRAM is
