@@ -107,8 +107,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	touch $@
 
 # Timing ECO on the routed database: 5_3_fillcell.odb in, 5_route.odb out.
-# Not yet in the chain to final: its detailed route re-lays every net instead
-# of the changed ones (runs/r06), which costs as much as the route itself.
+# Not yet in the chain to final: its detailed route finds half a million
+# violations a third of the way through its first pass (runs/r06).
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@

@@ -68,16 +68,17 @@ design:
   the other nets' detailed wires fill many routing cells. The script now
   uses the flow's layer derating and ``-allow_congestion``, and leaves local
   congestion to the detailed router.
-- The detailed route then read guides for every net (504,691) and laid
-  every net again over the existing wires::
+- The detailed route then read guides for every net (504,691), found no
+  violation at 10% and 20% of its first pass, and then half a million::
 
+      Completing 30% with 516564 violations.
       Completing 40% with 516564 violations.
       elapsed time = 00:10:43, memory = 23983.36 (MB).
 
-  That costs as much as the route itself (two hours), so the run was
-  stopped. The stage stays outside the chain to the final database
-  (``make eco`` runs it) until its detailed route reroutes only the nets of
-  the changed cells.
+  Repairing that many would cost as much as the route itself (two hours),
+  so the run was stopped. The stage stays outside the chain to the final
+  database (``make eco`` runs it) until its detailed route repairs only
+  what the ECO changed.
 
 Three probes followed, each stopped early:
 

@@ -68,9 +68,8 @@ The first two items stand in `signoff/pending` with their figures.
   port delay counts from. The flow repairs hold on estimated wires before
   routing, and routing moved the leaves. The scripted ECO stage
   (`flow/scripts/eco.tcl`, `make eco`) inserts the hold buffers on the
-  routed database, but its detailed route laid every net again instead of
-  the changed ones, which costs as much as the route, and it was stopped
-  (runs/r06). Its violation count jumps from 0 to 516,564 at 30% of the
+  routed database, but its detailed route was stopped (runs/r06): a pass
+  visits every routing tile, and its violation count jumps from 0 to 516,564 at 30% of the
   first pass with and without the global route's derating; whether an
   unchanged database does the same is not yet known. The stage stays
   outside the chain to the final database until this is mended.
