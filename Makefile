@@ -61,7 +61,7 @@ $(STAMPS)/place.sum: $(STAMPS)/global-place.done FORCE
 	$(call content_sum,$(STAMPS)/global-place.sum,$(HOOKS)/detail_place.tcl)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
-	$(call content_sum,$(STAMPS)/place.sum,$(HOOKS)/cts_pre.tcl $(HOOKS)/cts_post.tcl)
+	$(call content_sum,$(STAMPS)/place.sum,$(HOOKS)/cts_pre.tcl $(HOOKS)/cts_post.tcl flow/margins.mk)
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 	$(call content_sum,$(STAMPS)/cts.sum,$(HOOKS)/global_route_pre.tcl)
@@ -69,8 +69,8 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl)
 
-$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
-	$(call content_sum,$(STAMPS)/route.sum,)
+$(STAMPS)/final.sum: $(STAMPS)/eco.done FORCE
+	$(call content_sum,$(STAMPS)/eco.sum,)
 
 $(STAMPS)/gds.sum: $(STAMPS)/final.done FORCE
 	$(call content_sum,$(STAMPS)/final.sum,)
@@ -106,9 +106,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-route
 	touch $@
 
-# Timing ECO on the routed database: 5_3_fillcell.odb in, 5_route.odb out.
-# Not yet in the chain to final: its detailed route finds half a million
-# violations a third of the way through its first pass (runs/r06).
+# Timing ECO on the routed database: 5_3_fillcell.odb in, 5_route.odb out,
+# which the final stages read. With nothing to repair it writes the routed
+# database unchanged.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@

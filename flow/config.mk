@@ -95,8 +95,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DPU_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL           = $(DPU_HOOKS)/cts_post.tcl
 
-# Flat timing at the top reads hold inside a block up to 6 ps worse.
-export HOLD_SLACK_MARGIN = 10
+# Timing margins: flow/margins.mk, read from the clock tree stage on
+include $(DPU_ROOT)/flow/margins.mk
 
 # ==============================================================================
 # Routing

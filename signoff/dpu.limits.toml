@@ -73,3 +73,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mac_per_lane_cycle"
 min = 1.0
+
+# Outline: 1.6:1 at 50% starting utilization of the frozen netlist
+# (die 218.323 by 137.202 um)
+[[goal]]
+figure = "die_area_um2"
+max = 29955
