@@ -1,11 +1,18 @@
 # ------------------------------------------------------------------------------
 # margins.mk
-# Timing repair margins for dpu, read from the clock tree stage on
+# Timing repair margins for dpu, read from the clock tree on
 # ------------------------------------------------------------------------------
-#
-# Kept apart from config.mk so that a change here reruns the flow from the
-# clock tree and not from synthesis (the Makefile's content stamps).
 
-# Hold is repaired before routing on estimated wires. See the specification,
-# timing section, for the derivation.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired before routing on wires estimated from the global route.
+# Routing then moved hold slack by up to 19 ps between registers and 22 ps at
+# the SRAM inputs, 99% of endpoints within 12 ps. The post-route ECO repairs
+# what is left to 10 ps. The specification's timing section gives the figures.
+export HOLD_SLACK_MARGIN = 15
+
+# The scan chain heads lost up to 31 ps, since the estimate overrates the long
+# wire from the port, so they get 30 ps on top.
+export DPU_SCAN_IN_HOLD_MARGIN = 30
+
+# Target of the post-route ECO, kept for flat timing at the chip, which reads
+# hold inside a block up to 6 ps worse.
+export DPU_ECO_HOLD_MARGIN = 10

@@ -105,6 +105,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(DPU_SDC)
 
+# Scan chain heads get extra hold margin up to the ECO, because the wire from
+# the port is slower estimated than extracted. The stage's SDC keeps it.
+set scan_in_margin $::env(DPU_SCAN_IN_HOLD_MARGIN)
+set_input_delay {*}$clk_arrival -min -$scan_in_margin [get_ports $clk_scan_in]
+set_input_delay {*}$cfg_arrival -min -$scan_in_margin [get_ports {scan_in[15]}]
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================

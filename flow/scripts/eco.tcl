@@ -13,7 +13,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
-foreach name {DPU_SDC RCX_RULES FILL_CELLS HOLD_SLACK_MARGIN} {
+foreach name {DPU_SDC RCX_RULES FILL_CELLS DPU_ECO_HOLD_MARGIN} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
     }
@@ -46,8 +46,7 @@ proc report_eco {stage} {
 }
 
 lassign [report_eco "before"] setup_before hold_before
-# Hold is repaired to the flow's margin, which leaves room for the top level.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(DPU_ECO_HOLD_MARGIN)
 if {$setup_before >= 0 && $hold_before >= $hold_margin} {
     puts "eco.tcl: nothing to repair, 5_route.odb is the routed database unchanged"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
