@@ -341,6 +341,36 @@ implemented as follows.
 * Each row that finishes takes a credit of the 8-entry result queue at issue,
   so the pipeline never stalls once a row has started.
 
+5.1 Register-file bypass
+------------------------
+
+The register file has two write ports, and the read mux of every lane has a
+bypass term for each. Their use is given below, with cycles numbered as in
+section 2.
+
+============  ===================  ==========================================
+write port    source               write in the cycle of a read
+============  ===================  ==========================================
+group write   LOADVEC copy, one    when the copy rides on the first row of
+              group per cycle      a DOT: group ``g`` is written in cycle 1
+                                   of beat ``g``, which reads that group
+entry write   DOT write-back, one  never
+              entry per cycle
+============  ===================  ==========================================
+
+Only the group write relies on the bypass. A DOT with write-back makes its
+last read in cycle 1 of the last beat of its last row. Its write-back buffer
+is held until the edge that ends that cycle, so the first entry write lands
+two cycles after the read at the earliest, when every row of the DOT has
+been read. The first row of a later DOT, and a LOADVEC copy, are issued no
+earlier than the cycle after the last write-back has landed, so the first
+read of that row comes at least four cycles after the landing. An entry
+write therefore never meets a read, of the same entry or of any other, and
+never meets a group write. The write-back term of the read mux and the
+write-back priority in the entries never act, and a change to either leaves
+every result under the ordering rules of the interface description
+unchanged.
+
 6. Clocks, resets and modes
 ===========================
 
@@ -468,6 +498,46 @@ the lane operand flop. The clock crossings carry ``set_max_delay
 -hold``. The synchronizers bound the delay, so no other exception is needed.
 
 Cells are LVT first, with SLVT on at most 25% of the cells.
+
+9.1 Hold margins before routing
+-------------------------------
+
+Hold is repaired after the clock tree and after global routing, on wires
+estimated from the placement and the global route. Routing then moves hold
+slack. The shift was measured on the routed design of run R06 by timing every
+endpoint once on the global-route estimate and once on extracted wires
+(``scripts/hold_shift.tcl`` and ``scripts/hold_shift.py``). The table below
+gives it for the endpoints whose estimated slack was under 50 ps, by path
+class, as extracted minus estimated slack.
+
+==========================  =====  =====  ======  ======  ======
+path class                  corner count  worst   1%      median
+==========================  =====  =====  ======  ======  ======
+register, same leaf         FF     1185    -7.0    -3.2    -1.3
+register, same leaf (SI)    FF     5010   -11.1    -4.1    -0.6
+register, other leaf        FF     3106   -16.1   -11.4    -1.3
+register, other leaf        SS      718   -17.1   -12.3    -2.2
+register, other leaf (SI)   FF     2943   -19.1    -6.2    -0.6
+SRAM input                  FF      784   -21.9    -8.6    -1.2
+data input port             SS      104   -10.2    -7.1    +5.2
+scan chain head (SI)        SS        7   -30.8   -30.6    -8.4
+scan chain head (SI)        FF       11   -21.6   -21.1    -7.1
+==========================  =====  =====  ======  ======  ======
+
+Between registers the shift follows the clock leaves, which are estimated
+with the same wire model as the data. It is small on one leaf and up to
+19 ps across leaves. The scan chain heads move most. Each is reached from
+its port over a long wire that the estimate makes slower than extraction
+does, so the data arrives earlier once routed.
+
+The margins are set from these figures. After routing, the ECO repairs hold
+to 10 ps, which is kept for flat timing at the chip (up to 6 ps worse inside
+a block). Before routing, hold is repaired to 15 ps. Pooled over every class
+but the chain heads, 2% of the endpoints lost more than 6.3 ps and 1% more
+than 8.2 ps. Replayed on the R06 endpoints, 15 ps raises 1,900 endpoints and
+leaves about 50 between 0 and 10 ps for the ECO, none below 0, while 20 ps
+would raise 6,900 to spare the ECO about 45 endpoints. The scan chain heads
+get 30 ps more (45 ps), which covers their worst shift. The margins stand in ``flow/margins.mk``.
 
 10. Derived sizes
 =================
