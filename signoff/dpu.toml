@@ -92,3 +92,72 @@ reason = "held from the edge that raises the request until the acknowledge, and 
 scheme = "qualified"
 from   = ["u_cfg_bridge.rdata_q"]
 reason = "held from the read until the next request, and taken under the clock gate that the synchronized acknowledge opens"
+
+# ==========================================================================
+# Own checks, each against a planted fault
+# ==========================================================================
+
+# check-floorplan
+[[fault]]
+name    = "sram_below_core_edge"
+build   = "bash -c 'DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 tests/faults/move_sram.tcl'"
+command = "bash -c 'mkdir -p build/checks && DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 -log build/checks/check_floorplan.log scripts/check_floorplan.tcl'"
+says    = "FAIL u_obank2 top edge at"
+needs   = ["build/orfs/results/asap7/dpu/base/3_3_place_gp.odb"]
+
+# vt-share
+[[fault]]
+name    = "slvt_logic_placed"
+build   = "bash -c 'DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 tests/faults/slvt_swap.tcl'"
+command = "bash -c 'mkdir -p build/checks && DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 -log build/checks/vt_share.log scripts/vt_share.tcl'"
+says    = "is above 25%"
+needs   = ["build/orfs/results/asap7/dpu/base/3_3_place_gp.odb"]
+
+# vt-share-final
+[[fault]]
+name    = "slvt_logic_final"
+build   = "bash -c 'DPU_DB=build/orfs/results/asap7/dpu/base/6_final.odb openroad -exit -no_init -threads 2 tests/faults/slvt_swap.tcl'"
+command = "bash -c 'mkdir -p build/checks && DPU_DB=build/orfs/results/asap7/dpu/base/6_final.odb openroad -exit -no_init -threads 2 -log build/checks/vt_share_final.log scripts/vt_share.tcl'"
+says    = "is above 25%"
+release = true
+needs   = ["build/orfs/results/asap7/dpu/base/6_final.odb"]
+
+# regfile-slack
+[[fault]]
+name    = "write_back_false_path"
+patch   = "tests/faults/regfile_wb_false_path.patch"
+command = "bash -c 'DPU_DB=$PWD/build/orfs/results/asap7/dpu/base/6_final.odb DPU_SPEF=$PWD/build/orfs/results/asap7/dpu/base/6_final.spef make --no-print-directory -C /opt/orfs/flow DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/orfs NUM_CORES=2 run RUN_SCRIPT=$PWD/scripts/report_regfile_slack.tcl RUN_LOG_NAME_STEM=regfile_slack'"
+says    = "FAIL write-back (32 bit) has no timed path"
+release = true
+needs   = ["build/orfs/results/asap7/dpu/base/6_final.odb", "build/orfs/results/asap7/dpu/base/6_final.spef"]
+
+# scan-sim
+[[fault]]
+name    = "scan_in_on_data_placed"
+build   = "python3 tests/faults/break_scan_link.py build/orfs/results/asap7/dpu/base/scan_stitched.v --chains build/orfs/results/asap7/dpu/base/scan_chains.txt"
+command = "bash -c 'FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} python3 scripts/scan_shift_sim.py --results build/orfs/results/asap7/dpu/base'"
+says    = "chains fail the flush or the order check"
+needs   = ["build/orfs/results/asap7/dpu/base/scan_stitched.v"]
+
+# scan-sim-final
+[[fault]]
+name    = "scan_in_on_data_final"
+build   = "python3 tests/faults/break_scan_link.py build/orfs/results/asap7/dpu/base/6_final.v --chains build/orfs/results/asap7/dpu/base/scan_chains.txt"
+command = "bash -c 'FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} python3 scripts/scan_shift_sim.py --results build/orfs/results/asap7/dpu/base --netlist build/orfs/results/asap7/dpu/base/6_final.v --work build/scan_sim_final'"
+says    = "chains fail the flush or the order check"
+release = true
+needs   = ["build/orfs/results/asap7/dpu/base/6_final.v"]
+
+# reset-x
+[[fault]]
+name    = "fifo_count_without_reset"
+patch   = "tests/faults/reset_x_fifo_count.patch"
+command = "python3 scripts/reset_x_check.py"
+says    = "cycles with an unknown control output"
+
+# latency
+[[fault]]
+name    = "result_retiming_stages"
+patch   = "tests/faults/latency_result_stages.patch"
+command = "python3 scripts/latency_probe.py"
+says    = "is above the limit of 19"

@@ -106,6 +106,12 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco.tcl: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets rerouted"
+dict for {name net} $changed_nets {
+    set pins [llength [$net getITerms]]
+    if {$pins > 20} {
+        puts "eco.tcl: rerouted $name with $pins pins"
+    }
+}
 
 # The other nets' detailed wires fill many routing cells, so the incremental
 # global route reports congestion where the detailed router still finds room.

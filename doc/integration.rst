@@ -1,0 +1,323 @@
+.. ==========================================================================
+.. integration.rst  Chip integration of the dpu block
+.. ==========================================================================
+
+==================================
+Powassan-DPU Integration Notes
+==================================
+
+1. Block
+========
+
+The ``dpu`` block is the FP32 dot-product engine of one compute tile. It is
+delivered as one flat ASAP7 macro with its own clock tree, power grid and
+six SRAMs, and it runs at 900 MHz on ``clk`` with a 200 MHz register port on
+``cfg_clk``. The chip places it as a black box from the views below.
+
+==================  ==========================================================
+view                contents
+==================  ==========================================================
+``dpu.lef``         abstract: outline, pins, obstructions
+``dpu_slow.lib``    timing model at SS (0.63 V, 100 C)
+``dpu_fast.lib``    timing model at FF
+``dpu.v``           netlist
+``dpu.gds``         layout, with the SRAMs as abstract cells
+``dpu.spef``        parasitics of the block's nets
+``dpu_func.sdc``    functional constraints
+``dpu_shift.sdc``   scan shift constraints
+==================  ==========================================================
+
+Figures marked R06 come from the run R06 (detailed route, GDS and full
+sign-off of the frozen design) and will be replaced by those of the run of
+record. The other figures are fixed by the specification.
+
+2. Outline and pins
+===================
+
+The die is 218.323 by 137.202 um with its origin at the lower left corner.
+The core runs from (1.026, 1.080) to (217.296, 136.080) um. The block uses
+M1 to M7, and M8 and M9 belong to the chip.
+
+Signal pins are 0.024 um wide and reach 0.084 um into the die from its edge.
+They are placed by edge as below. The north edge has no pin.
+
+=====  =====  ====  ========================================================
+edge   layer  pins  ports
+=====  =====  ====  ========================================================
+west   M4     130   ``ld_valid``, ``ld_ready``, ``ld_data[127:0]``
+east   M4     116   ``op_valid``, ``op_ready``, ``op_data[63:0]``,
+                    ``res_valid``, ``res_ready``, ``res_data[47:0]``
+south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
+                    test (``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
+                    ``scan_out[15:0]``)
+=====  =====  ====  ========================================================
+
+``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. Within
+a group the pins are in order at a pitch of 0.096 um. The positions of R06
+are given below.
+
+==================================  =====  ====================  ===========
+pins                                edge   along the edge (um)   run
+==================================  =====  ====================  ===========
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R06
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R06
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R06
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R06
+``clk``                             south  x 104.160             R06
+``rst_n``                           south  x 113.952             R06
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 142.560 to 149.880  R06
+==================================  =====  ====================  ===========
+
+3. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other.
+
+===========  ==========  ========  =============================================
+clock        functional  shift     domain
+===========  ==========  ========  =============================================
+``clk``      1.111 ns    10 ns     datapath, queues, configuration registers
+``cfg_clk``  5.0 ns      10 ns     register port
+===========  ==========  ========  =============================================
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the chip must clock the flops that talk to the block at that
+arrival. The insertion delay from the clock pin is given below. The Liberty
+models carry the least and the greatest arrival as the clock tree path of
+each clock pin.
+
+===========  ======  =================  ================  ===
+clock        corner  mean arrival (ps)  model range (ps)  run
+===========  ======  =================  ================  ===
+``clk``      SS      292.3              193.8 to 316.8    R06
+``clk``      FF      172.2              122.2 to 199.7    R06
+``cfg_clk``  SS      128.7              92.8 to 112.0     R06
+``cfg_clk``  FF      74.1               57.5 to 65.8      R06
+===========  ======  =================  ================  ===
+
+The mean arrival is the one that sign-off measures. It is the reference of
+the budgets, and the models' clock tree figures are not.
+
+4. Port timing
+==============
+
+Every port is registered next to its pin. The chip may use the budget below
+for its own part of each path, counted from the mean clock arrival. The
+minimum port delay is 0 on every port, so the chip's inputs to the block
+may change at the mean arrival, and the block's outputs change no earlier.
+The block was closed with a ``BUFx2_ASAP7_75t_L`` driving every input and
+4 fF on every output.
+
+=============  ===========  =========  ==========================================
+interface      clock        budget     ports
+=============  ===========  =========  ==========================================
+operand load   ``clk``      500 ps     ``ld_valid``, ``ld_data``, ``ld_ready``
+operation      ``clk``      445 ps     ``op_valid``, ``op_data``, ``op_ready``
+result         ``clk``      555 ps     ``res_valid``, ``res_data``, ``res_ready``
+register port  ``cfg_clk``  2.0 ns     ``cfg_*`` except the clock and reset
+scan chains    ``clk``      500 ps     chains 0 to 14, functional mode
+scan chain 15  ``cfg_clk``  2.0 ns     functional mode
+any            both         3.0 ns     shift mode
+=============  ===========  =========  ==========================================
+
+The margins left by the timing models inside these budgets are given below,
+with 30 ps of setup and 8 ps of hold uncertainty taken off. They are the
+least of each interface's ports.
+
+=============  ==========  ==========  =========  =========  ===
+interface      setup SS    setup FF    hold SS    hold FF    run
+=============  ==========  ==========  =========  =========  ===
+operand load   +311.8 ps   +425.5 ps   +113.2 ps  +47.0 ps   R06
+operation      +439.8 ps   +545.7 ps   +120.4 ps  +49.9 ps   R06
+result         +64.0 ps    +281.2 ps   +84.7 ps   +44.2 ps   R06
+register port  +2829.2 ps  +2895.6 ps  +81.0 ps   +35.8 ps   R06
+scan chains    +360.4 ps   +432.2 ps   +44.3 ps   +20.5 ps   R06
+scan chain 15  +2834.9 ps  +2886.4 ps  +93.1 ps   +56.8 ps   R06
+=============  ==========  ==========  =========  =========  ===
+
+The models leave out the following, which the chip must take from this
+document or from the block's sign-off:
+
+* The clock crossing of the register port. Its ``cfg_*`` ports are timed
+  against ``cfg_clk`` only, and the crossing into ``clk`` rests on the
+  handshake of section 6.
+* The test mode. The models are written in functional mode with
+  ``scan_mode`` at 0, so ``scan_mode`` has no arc, and ``scan_en`` carries
+  the flow's 500 ps budget rather than a shift figure.
+* Recovery and removal of the resets. ``rst_n`` and ``cfg_rst_n`` carry only
+  a setup arc.
+* The slew of the chip's driver. The constraints are scalar.
+* Hold as sign-off sees it. The models leave more hold margin than
+  sign-off finds, so port hold is taken from sign-off (section 10).
+
+Bits 30 to 0 of ``op_data`` are unread and have no arc.
+
+5. Resets
+=========
+
+Each reset is active low, acts on its own domain only, and is synchronized
+in that domain by ``reset_sync``. It asserts asynchronously and is released
+two edges of its clock after the pin rises. Both pins may change at any edge
+of their clock. Inside the block each is bounded to one period of its clock
+from the pin and has no hold check.
+
+The effect of each reset while it is asserted is given below.
+
+===============  ===========================================================
+reset            effect
+===============  ===========================================================
+``rst_n``        ``ld_ready``, ``op_ready`` and ``res_valid`` are low at every
+                 edge after the pin asserts. Queued operations, rows in flight
+                 and results not yet transferred are discarded, and the
+                 registers return to their reset values. A register request
+                 that is already acknowledged completes with its data. A new
+                 request is held without acknowledge until the reset ends.
+``cfg_rst_n``    ``cfg_ack`` is low and ``cfg_rdata`` is 0. The datapath and
+                 the registers continue. A request in progress is abandoned,
+                 and the ``clk`` side completes it without effect on later
+                 requests.
+both             All of the above. Both are asserted at power-up, and each is
+                 released while its clock runs. They can be released in
+                 either order, because a request raised before ``rst_n`` is
+                 released waits without acknowledge.
+===============  ===========================================================
+
+The operand and partial-sum SRAM contents are kept through either reset. The
+register file is kept too, except after an ``rst_n`` that falls during a
+vector copy. A transfer offered in the first cycle after a reset ends waits
+with its valid held until ready rises. Datapath flops have no reset, so
+their contents are not defined until written after power-up. The full rules
+are in the interface description, section 6.
+
+6. Register port
+================
+
+The register port runs on ``cfg_clk`` and reaches the registers in the
+``clk`` domain through a four-phase handshake. The requester raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, waits
+for ``cfg_ack``, lowers ``cfg_req`` and waits for ``cfg_ack`` to fall.
+``cfg_rdata`` is valid while ``cfg_ack`` is high. The request crosses into
+``clk`` through a two-flop synchronizer, and the fields are held stable
+until the acknowledge. The crossing is bounded inside the block and needs
+nothing from the chip. The register map is in the interface description,
+section 4.
+
+7. Test
+=======
+
+The block has 16 scan chains. Each chain's cells are on one clock, so no
+chain crosses a domain. Every flop is on a chain, and every clock gate takes
+``scan_en`` as its test enable. The chains of R06 are given below.
+
+=======  ===========  =====  ===
+chain    clock        cells  run
+=======  ===========  =====  ===
+0 to 8   ``clk``      559    R06
+9 to 14  ``clk``      558    R06
+15       ``cfg_clk``  80     R06
+=======  ===========  =====  ===
+
+The test controls are set as below.
+
+==========  ===========  =============  ===================
+mode        ``scan_en``  ``scan_mode``  clocks
+==========  ===========  =============  ===================
+functional  0            0              1.111 ns and 5.0 ns
+shift       1            1              10 ns each
+==========  ===========  =============  ===================
+
+``scan_mode`` holds every asynchronous reset inactive. The reset flops keep
+their asynchronous reset and have a scan mux in front, because the ASAP7
+scan flop has none. The order of the cells on each chain and which of them
+shift inverted are recorded with the layout. Every chain was flushed in
+shift mode on the final netlist of R06 without error.
+
+8. M7 reservation
+=================
+
+One M7 track in three is reserved over the whole block for the chip's
+tile-to-tile buses. The M7 track grid starts at x = 0.016 um with a pitch of
+0.064 um, so the reserved tracks lie at x = 0.016 + 0.192k um for k = 0 to
+1136, from 0.016 to 218.128 um. The LEF leaves each of them open over the
+full height of the die, with 0.048 um clear on either side of the track so
+that a minimum-width wire keeps its spacing. Everything else on M7 is
+obstructed, and M1 to M6 are obstructed over the whole die. The block's own
+M7 wires (its supply lines and a few signal wires) lie only on the other
+tracks.
+
+9. Power
+========
+
+9.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on M7 lines of minimum width (0.032 um) that
+run from y = 1.071 to 136.089 um. There are 38 lines of each, in pairs every
+5.76 um, with the first ``VDD`` line at x = 1.232 um and each ``VSS`` line
+0.064 um east of its ``VDD`` line. Every line lies on a track that is not
+reserved. M5 and M6 carry the current across the block.
+
+9.2 Chip straps
+---------------
+
+The drop analysis assumed the chip's horizontal M8 straps every 20 um, the
+first at y = 11.08 um, and fed every M7 line where a strap crosses it (seven
+points per line, 266 per supply). The chip's ``VDD`` and ``VSS`` straps must
+cross the block at this pitch or closer and connect to every M7 line they
+cross. The static drop limit is 2% per rail with 4 mW per SRAM.
+
+=======  ===============  =====  ===
+rail     worst drop       limit  run
+=======  ===============  =====  ===
+``VDD``  1.40% (9.8 mV)   2%     R06
+``VSS``  2.27% (15.9 mV)  2%     R06
+=======  ===============  =====  ===
+
+9.3 Power at the workload
+-------------------------
+
+The power of the sustained workload of the specification, section 12, at
+TT in functional mode is given below. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+=====================  =======  ===
+part                   power    run
+=====================  =======  ===
+total                  55.4 mW  R06
+SRAMs                  39.3 mW  R06
+clock network          4.3 mW   R06
+leakage                0.9 mW   R06
+=====================  =======  ===
+
+10. Estimates and open items
+============================
+
+The SRAM macro has an abstract layout and a typical-only timing and power
+view. Its timing carries a 10% derate at every corner, DRC and LVS take it
+as its LEF pins, and the drop analysis assumes 4 mW per SRAM. The SRAM
+power, the total power and the drop are therefore estimates, and so are
+the timing figures of paths through an SRAM. No port path passes through
+an SRAM.
+
+The items below were open in R06.
+
+========================  ===================================================
+item                      state in R06
+========================  ===================================================
+hold                      2 of 17,309 endpoints miss, worst -12.2 ps at SS
+                          and -7.8 ps at FF, from ``scan_in[2]`` to the scan
+                          input of a register-file flop. The models leave
+                          +44.3 ps and +20.5 ps on that port.
+``VSS`` drop              2.27% against 2% at ``u_obank2``, which two
+                          ``VSS`` lines cross where three cross the other
+                          SRAMs. A floorplan that gives every SRAM three
+                          lines of each supply has been placed (R07) but not
+                          routed.
+abstract                  The LEF of R06 leaves M1 to M6 partly open, leaves
+                          2,043 unreserved M7 tracks open and closes 76
+                          reserved ones. The abstract as section 8 states it
+                          was written from R06's database and checked, but
+                          the views have not been rebuilt.
+========================  ===================================================
+
+Every figure marked R06 will be replaced by the run of record.
