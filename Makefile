@@ -29,7 +29,8 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
-        model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci
+        model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
+        ci-layout ci-function worst-paths placement-picture hold-shift view-report throughput reports
 
 all: views
 
@@ -67,7 +68,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 	$(call content_sum,$(STAMPS)/cts.sum,$(HOOKS)/global_route_pre.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
-	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl)
+	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl $(HOOKS)/eco_extract.tcl flow/margins.mk)
 
 $(STAMPS)/final.sum: $(STAMPS)/eco.done FORCE
 	$(call content_sum,$(STAMPS)/eco.sum,)
@@ -108,9 +109,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database: 5_3_fillcell.odb in, 5_route.odb out,
 # which the final stages read. With nothing to repair it writes the routed
-# database unchanged.
+# database unchanged. Extraction runs in sessions of its own, before and after.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	DPU_ECO_DB=5_3_fillcell.odb DPU_ECO_SPEF=$(RESULTS)/5_4_eco_pre.spef DPU_ECO_STAGE=before \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	DPU_ECO_DB=5_route.odb DPU_ECO_SPEF=$(RESULTS)/5_4_eco_after.spef DPU_ECO_STAGE=after \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
@@ -199,18 +204,62 @@ scan-sim: $(STAMPS)/global-place.done
 
 own-checks: reset-x latency scan-sim
 
-# Landing checks, as .ci/run calls them
-ci: model-test cases-check function reset-x latency ci-flow scan-sim early
+# Landing checks, as .ci/run calls them. The flow to global placement and the
+# simulations are independent, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-layout ci-function
+
+ci-layout: ci-flow scan-sim early
+
+ci-function: model-test cases-check function reset-x latency
 
 # The own checks run whatever the sign-off verdict, and the target fails if
 # any of them or the sign-off run failed.
+# ==============================================================================
+# Reports of the final database
+# ==============================================================================
+
+REPORTS := build/reports
+
+worst-paths: $(STAMPS)/final.done
+	mkdir -p $(REPORTS)
+	DPU_DB=6_final.odb DPU_SPEF=$(RESULTS)/6_final.spef DPU_WORST_OUT=$(CURDIR)/$(REPORTS)/worst_paths.txt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths
+
+placement-picture: $(STAMPS)/final.done
+	mkdir -p $(REPORTS)
+	python3 scripts/placement_picture.py --db $(RESULTS)/6_final.odb $(REPORTS)/placement_units.png
+
+# Hold slack moved by routing, global-route estimate against extraction
+hold-shift: $(STAMPS)/final.done
+	mkdir -p $(REPORTS)
+	DPU_HS_DB=5_1_grt.odb DPU_HS_SPEF= DPU_HS_OUT=$(CURDIR)/$(REPORTS)/hold_estimated.csv \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_shift.tcl RUN_LOG_NAME_STEM=hold_estimated
+	DPU_HS_DB=6_final.odb DPU_HS_SPEF=$(RESULTS)/6_final.spef DPU_HS_OUT=$(CURDIR)/$(REPORTS)/hold_extracted.csv \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_shift.tcl RUN_LOG_NAME_STEM=hold_extracted
+	python3 scripts/hold_shift.py $(REPORTS)/hold_estimated.csv $(REPORTS)/hold_extracted.csv \
+	    | tee $(REPORTS)/hold_shift.txt
+
+view-report: $(STAMPS)/views.done
+	mkdir -p $(REPORTS)
+	python3 scripts/view_report.py --out $(REPORTS)/view_report.txt
+
+throughput: | build
+	python3 scripts/throughput.py
+
+reports: worst-paths placement-picture hold-shift
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS :=
+
 signoff: views
 	@status=0; \
-	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) || status=1; \
+	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory regfile-slack || status=1; \
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x latency scan-sim scan-sim-final || status=1; \
+	$(MAKE) --no-print-directory view-report throughput reports || status=1; \
 	exit $$status
 
 vt-share-final: $(STAMPS)/final.done

@@ -2,24 +2,16 @@
 # eco.tcl
 # Timing ECO on the routed database, ahead of metal fill and the final report
 # ------------------------------------------------------------------------------
-#
-# Reads 5_3_fillcell.odb, extracts it, and times setup at the slow corner and
-# hold at the fast one from the extracted parasitics. Where an endpoint fails,
-# timing repair adds or resizes cells with every other cell locked, only the
-# nets of the changed cells lose their wires, and the router reroutes them
-# incrementally. The result is 5_route.odb, which the final stages read. With
-# nothing to repair the database is written unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
-foreach name {DPU_SDC RCX_RULES FILL_CELLS DPU_ECO_HOLD_MARGIN} {
+foreach name {DPU_SDC FILL_CELLS DPU_ECO_HOLD_MARGIN} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
     }
 }
-set block  [ord::get_db_block]
-set spef   $::env(RESULTS_DIR)/5_4_eco_pre.spef
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source $::env(DPU_SDC)
@@ -29,17 +21,20 @@ set_propagated_clock [all_clocks]
 # Extracted timing
 # ==============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The parasitics come from eco_extract.tcl, run in a session of its own,
+# because extraction rewrites the wires that this session routes and writes.
+set spef $::env(RESULTS_DIR)/5_4_eco_pre.spef
+if {![file exists $spef]} {
+    error "eco.tcl: $spef does not exist"
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
 proc report_eco {stage} {
     set setup [sta::worst_slack -max -scene slow]
-    set hold  [sta::worst_slack -min -scene fast]
-    puts [format "eco.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps at fast" \
+    set hold  [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+    puts [format "eco.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps" \
               $stage $setup $hold]
     report_tns -digits 2
     return [list $setup $hold]
@@ -135,10 +130,5 @@ if {![design_is_routed]} {
 # Result
 # ==============================================================================
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_post.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_post.spef
-}
-report_eco "after"
+# eco_extract.tcl times the result in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
