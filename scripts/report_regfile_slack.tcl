@@ -89,7 +89,8 @@ proc worst {from to delay scene} {
 }
 
 puts "Register-file ports, $parasitics"
-puts [format "%-24s %6s %6s %10s %10s  %s" port from to "setup SS" "hold FF" "worst setup endpoint"]
+puts [format "%-24s %6s %6s %9s %9s %9s %9s  %s" port from to \
+          "setup SS" "setup FF" "hold SS" "hold FF" "worst setup endpoint at SS"]
 set failures 0
 foreach {port from to} $ports {
     if {![llength $from] || ![llength $to]} {
@@ -97,16 +98,26 @@ foreach {port from to} $ports {
         incr failures
         continue
     }
-    set setup [worst $from $to max slow]
-    set hold  [worst $from $to min fast]
-    if {![llength $setup] || ![llength $hold]} {
+    set setup_slow [worst $from $to max slow]
+    set setup_fast [worst $from $to max fast]
+    set hold_slow  [worst $from $to min slow]
+    set hold_fast  [worst $from $to min fast]
+    if {![llength $setup_slow] || ![llength $setup_fast] || ![llength $hold_slow] || ![llength $hold_fast]} {
         puts "report_regfile_slack.tcl: FAIL $port has no timed path"
         incr failures
         continue
     }
-    puts [format "%-24s %6d %6d %10.1f %10.1f  %s" $port [llength $from] [llength $to] \
-              [lindex $setup 0] [lindex $hold 0] [lindex $setup 1]]
+    puts [format "%-24s %6d %6d %9.1f %9.1f %9.1f %9.1f  %s" $port [llength $from] [llength $to] \
+              [lindex $setup_slow 0] [lindex $setup_fast 0] [lindex $hold_slow 0] [lindex $hold_fast 0] \
+              [lindex $setup_slow 1]]
+    foreach {what result} [list "setup at SS" $setup_slow "setup at FF" $setup_fast \
+                               "hold at SS" $hold_slow "hold at FF" $hold_fast] {
+        if {[lindex $result 0] < 0} {
+            puts "report_regfile_slack.tcl: FAIL $port misses $what"
+            incr failures
+        }
+    }
 }
 if {$failures} {
-    error "report_regfile_slack.tcl: $failures ports could not be timed"
+    error "report_regfile_slack.tcl: $failures port checks failed"
 }
