@@ -20,7 +20,9 @@ STAMPS   := build/stamps
 VIEWS    := build/views
 CHECKS   := build/checks
 
-ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stage goals given to the flow's make depend on their order, so that make
+# never runs them in parallel, even under make -j.
+ORFS     = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_DIR)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
