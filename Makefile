@@ -32,7 +32,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
         model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
-        ci-layout ci-function worst-paths placement-picture hold-shift view-report throughput reports
+        ci-layout ci-function worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
 
@@ -246,6 +246,11 @@ view-report: $(STAMPS)/views.done
 	mkdir -p $(REPORTS)
 	python3 scripts/view_report.py --out $(REPORTS)/view_report.txt
 
+# Static drop at each SRAM, from the sign-off run's ir check
+ir-by-macro:
+	mkdir -p $(REPORTS)
+	python3 scripts/ir_by_macro.py build/signoff/dpu/ir | tee $(REPORTS)/ir_by_macro.txt
+
 throughput: | build
 	python3 scripts/throughput.py
 
@@ -261,7 +266,7 @@ signoff: views
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x latency scan-sim scan-sim-final || status=1; \
-	$(MAKE) --no-print-directory view-report throughput reports || status=1; \
+	$(MAKE) --no-print-directory view-report throughput reports ir-by-macro || status=1; \
 	exit $$status
 
 vt-share-final: $(STAMPS)/final.done
