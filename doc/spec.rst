@@ -442,6 +442,43 @@ for the chip's tile-to-tile buses. The M7 pitch is 0.064 um, so the reserved
 tracks are 0.192 um apart, and they are blocked for routing before global
 route. M8 and M9 belong to the chip.
 
+7.1 Placement by unit
+---------------------
+
+The picture below shows the final placement of the run of record, each cell
+coloured by the unit that it belongs to (``scripts/placement_picture.py``,
+``make placement-picture``). Registers, clock gates and SRAMs are named by
+the RTL hierarchy. Synthesized logic and repair buffers take the unit of the
+cells that they drive.
+
+.. image:: img/dpu_units.png
+
+The SRAM row, the operand write-data registers in their pair channels, the
+register file below the operand-bank channels, the adder tree, accumulator
+and normalizer in the south-east band, the result FIFO at the east edge and
+the register bridge at the south edge sit as planned. Three units are spread
+away from their planned places:
+
+=======================  ==========================================  ==================================
+unit                     placed                                      cause
+=======================  ==========================================  ==================================
+load unit                input register at the west edge; the        the buffer feeds the register
+                         1,024-flop vector buffer in the gap          file, and the placer pulls it
+                         between ``u_obank1`` and ``u_obank2``        towards its loads
+lanes                    lane 2 west of the register file, in the    the room left at the west edge
+                         room that the load unit leaves; lanes 0,    by the load unit
+                         1 and 3 below and east of it
+result queue             the 1,184-flop write-back buffer in the     the buffer writes into the
+                         middle of the band, towards the register    register file
+                         file; the FIFO at the east edge
+=======================  ==========================================  ==================================
+
+The placer has no regions, so units follow their connections. The paths
+that these placements lengthen keep wide margins at SS in the run of record
+(register-file read and write ports, and the SRAM read data), and the worst
+paths of the block lie elsewhere (section 9). The floorplan is therefore
+left as it is.
+
 8. Power grid
 =============
 
