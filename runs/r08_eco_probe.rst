@@ -94,9 +94,11 @@ nothing to repair it writes the database that it read. The stage stands
 between the routed database and the final stages, so ``make signoff``
 passes through it.
 
-5. Not checked
-==============
+5. Result
+=========
 
-The fixed ECO has not yet rerouted R06's database. The run of record
-exercises it on its own routed database. The probes ran on a machine shared
-with other jobs, so their times are not figures of the flow.
+The run of record exercised the fixed ECO on its own routed database: four
+hold buffers, ten nets rerouted, 243 violations at 30% of the first pass and
+0 after five passes (the run of record, section 4). The fixed ECO
+was not run again on R06's database. The probes ran on a machine shared with
+other jobs, so their times are not figures of the flow.

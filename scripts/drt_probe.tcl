@@ -2,13 +2,8 @@
 # drt_probe.tcl
 # Detailed routing of an already routed database, first pass only
 # ------------------------------------------------------------------------------
-#
-# Reads 5_3_fillcell.odb unchanged and runs the detailed router on it for one
-# pass, with the flow's router settings, writing the pass's markers to
-# reports/.../drt_probe_drc.rpt. Used to find why a second detailed route of
-# a routed database reports many violations (runs/r08_eco_probe.rst).
-# Optional: DPU_PROBE_DESTROY = all destroys every signal wire first.
 
+# DPU_PROBE_DESTROY = all destroys every signal wire first.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
