@@ -27,9 +27,9 @@ view                contents
 ``dpu_shift.sdc``   scan shift constraints
 ==================  ==========================================================
 
-Figures marked R06 come from the run R06 (detailed route, GDS and full
-sign-off of the frozen design) and will be replaced by those of the run of
-record. The other figures are fixed by the specification.
+Figures marked R08 come from the run of record, R08 (a clean-checkout
+build to GDS, views and a full sign-off of the frozen design). The other
+figures are fixed by the specification.
 
 2. Outline and pins
 ===================
@@ -52,20 +52,20 @@ south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
                     ``scan_out[15:0]``)
 =====  =====  ====  ========================================================
 
-``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. Within
-a group the pins are in order at a pitch of 0.096 um. The positions of R06
+``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. The register port's group follows the register bridge along the south edge, so its position can move between runs. Within
+a group the pins are in order at a pitch of 0.096 um. The positions of R08
 are given below.
 
 ==================================  =====  ====================  ===========
 pins                                edge   along the edge (um)   run
 ==================================  =====  ====================  ===========
-``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R06
-``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R06
-``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R06
-``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R06
-``clk``                             south  x 104.160             R06
-``rst_n``                           south  x 113.952             R06
-``cfg_clk`` to ``cfg_rdata[31]``    south  x 142.560 to 149.880  R06
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R08
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R08
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R08
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R08
+``clk``                             south  x 104.160             R08
+``rst_n``                           south  x 114.144             R08
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R08
 ==================================  =====  ====================  ===========
 
 3. Clocks
@@ -89,10 +89,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      292.3              193.8 to 316.8    R06
-``clk``      FF      172.2              122.2 to 199.7    R06
-``cfg_clk``  SS      128.7              92.8 to 112.0     R06
-``cfg_clk``  FF      74.1               57.5 to 65.8      R06
+``clk``      SS      281.2              189.6 to 316.9    R08
+``clk``      FF      166.6              117.7 to 196.4    R08
+``cfg_clk``  SS      125.0              93.2 to 109.5     R08
+``cfg_clk``  FF      72.2               57.6 to 63.6      R08
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -127,12 +127,12 @@ least of each interface's ports.
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +311.8 ps   +425.5 ps   +113.2 ps  +47.0 ps   R06
-operation      +439.8 ps   +545.7 ps   +120.4 ps  +49.9 ps   R06
-result         +64.0 ps    +281.2 ps   +84.7 ps   +44.2 ps   R06
-register port  +2829.2 ps  +2895.6 ps  +81.0 ps   +35.8 ps   R06
-scan chains    +360.4 ps   +432.2 ps   +44.3 ps   +20.5 ps   R06
-scan chain 15  +2834.9 ps  +2886.4 ps  +93.1 ps   +56.8 ps   R06
+operand load   +347.8 ps   +462.2 ps   +144.2 ps  +62.0 ps   R08
+operation      +423.0 ps   +534.2 ps   +147.6 ps  +62.9 ps   R08
+result         +49.4 ps    +272.0 ps   +68.8 ps   +31.9 ps   R08
+register port  +2808.8 ps  +2885.2 ps  +85.4 ps   +37.6 ps   R08
+scan chains    +340.4 ps   +395.8 ps   +55.3 ps   +33.2 ps   R08
+scan chain 15  +2816.2 ps  +2866.1 ps  +109.8 ps  +75.6 ps   R08
 =============  ==========  ==========  =========  =========  ===
 
 The models leave out the following, which the chip must take from this
@@ -207,14 +207,14 @@ section 4.
 
 The block has 16 scan chains. Each chain's cells are on one clock, so no
 chain crosses a domain. Every flop is on a chain, and every clock gate takes
-``scan_en`` as its test enable. The chains of R06 are given below.
+``scan_en`` as its test enable. The chains of R08 are given below.
 
 =======  ===========  =====  ===
 chain    clock        cells  run
 =======  ===========  =====  ===
-0 to 8   ``clk``      559    R06
-9 to 14  ``clk``      558    R06
-15       ``cfg_clk``  80     R06
+0 to 8   ``clk``      559    R08
+9 to 14  ``clk``      558    R08
+15       ``cfg_clk``  80     R08
 =======  ===========  =====  ===
 
 The test controls are set as below.
@@ -230,7 +230,7 @@ shift       1            1              10 ns each
 their asynchronous reset and have a scan mux in front, because the ASAP7
 scan flop has none. The order of the cells on each chain and which of them
 shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R06 without error.
+shift mode on the final netlist of R08 without error.
 
 8. M7 reservation
 =================
@@ -269,8 +269,8 @@ cross. The static drop limit is 2% per rail with 4 mW per SRAM.
 =======  ===============  =====  ===
 rail     worst drop       limit  run
 =======  ===============  =====  ===
-``VDD``  1.40% (9.8 mV)   2%     R06
-``VSS``  2.27% (15.9 mV)  2%     R06
+``VDD``  1.35% (9.4 mV)   2%     R08
+``VSS``  1.59% (11.1 mV)  2%     R08
 =======  ===============  =====  ===
 
 9.3 Power at the workload
@@ -283,10 +283,10 @@ without cell delays, so glitch power is left out.
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  55.4 mW  R06
-SRAMs                  39.3 mW  R06
-clock network          4.3 mW   R06
-leakage                0.9 mW   R06
+total                  55.5 mW  R08
+SRAMs                  39.3 mW  R08
+clock network          4.2 mW   R08
+leakage                0.9 mW   R08
 =====================  =======  ===
 
 10. Estimates and open items
@@ -299,25 +299,20 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below were open in R06.
+The items below are open in R08.
 
 ========================  ===================================================
-item                      state in R06
+item                      state in R08
 ========================  ===================================================
-hold                      2 of 17,309 endpoints miss, worst -12.2 ps at SS
-                          and -7.8 ps at FF, from ``scan_in[2]`` to the scan
-                          input of a register-file flop. The models leave
-                          +44.3 ps and +20.5 ps on that port.
-``VSS`` drop              2.27% against 2% at ``u_obank2``, which two
-                          ``VSS`` lines cross where three cross the other
-                          SRAMs. A floorplan that gives every SRAM three
-                          lines of each supply has been placed (R07) but not
-                          routed.
-abstract                  The LEF of R06 leaves M1 to M6 partly open, leaves
-                          2,043 unreserved M7 tracks open and closes 76
-                          reserved ones. The abstract as section 8 states it
-                          was written from R06's database and checked, but
-                          the views have not been rebuilt.
+slew                      71 pins exceed 0.32 ns at SS, worst 0.371 ns. Most
+                          lie on one inverter's net of 109 loads in the
+                          result queue. The rest lie on scan port nets with
+                          a long wire between the pin and the port buffer.
+                          Neither touches a functional port budget.
+hold margin               Hold is met with +5.8 ps at FF. The block's own
+                          aim of 10 ps for flat timing at the chip is not
+                          met, so the chip should time the block flat
+                          rather than from the models alone.
+port hold in the models   The models leave more hold margin at the ports
+                          than sign-off finds (section 4).
 ========================  ===================================================
-
-Every figure marked R06 will be replaced by the run of record.

@@ -11,8 +11,8 @@ gives the last stage each run reached and its figures there. WNS and TNS are
 setup at SS and hold is the worst hold slack at FF, in ps. Overflow is the
 global-route overflow and DRC the detailed-route violation count. Area is the
 standard-cell area in um2 without the SRAMs. Figures after placement use
-estimated wires. R06's timing figures are sign-off's, on extracted wires; its
-worst hold at any corner is -12.2 ps, at SS.
+estimated wires. R06's and R08's timing figures are sign-off's, on extracted
+wires; R06's worst hold at any corner is -12.2 ps, at SS.
 
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
 run  change               stage reached        WNS    TNS      hold   overflow  DRC     area
@@ -24,4 +24,5 @@ R03  clock tree, scan     clock tree (failed)  -65    -23,755  n/a    n/a       
 R05  frozen, tree fixes   third route pass     +0.96  0        +6.9   0         1,608   7,798
 R06  route to the end     GDS, full sign-off   +46.0  0        -7.8   0         0       7,798
 R07  SRAMs on M7 phase    global placement     n/a    n/a      n/a    n/a       n/a     7,328
+R08  run of record        GDS, full sign-off   +34.5  0        +5.8   0         0       7,797
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

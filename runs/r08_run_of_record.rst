@@ -86,3 +86,98 @@ everywhere: the worst FF hold went from +6.29 to +5.78 ps, below the 10 ps
 that the ECO aimed at, on endpoints that it had not touched. An ECO that
 keeps the other nets' wires (holding them as special nets while the
 changed ones are routed) would fix that. It has not been tried.
+
+5. Cell padding
+===============
+
+Cell padding for pin access on M2 was tried once beside the run, from R08's
+global placement: one site on each side of every cell in detailed
+placement, the clock tree and global route (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1``),
+everything else equal. It was judged at global route, as the table below
+shows.
+
+==================================  ==========  ==========
+figure                              R08         padded
+==================================  ==========  ==========
+HPWL growth in legalization         3%          4%
+hold buffers, clock tree            4,703       7,271
+hold buffers, global route          393         1,025
+global-route wire                   407,388 um  425,323 um
+overflow                            0           0
+flow setup WNS at global route      -0.18 ps    +5.3 ps
+==================================  ==========  ==========
+
+Padding spreads the cells, so the clock leaves grow and the hold repair
+needs 3,200 more buffers, with 4.4% more wire. That is more load on the
+layers that limit the route than the pin access on M2 could save, so the
+padded design was not detail-routed, and its first-pass count is not known.
+
+6. Sign-off
+===========
+
+``signoff run signoff/dpu.toml --record`` ran in full on the final database,
+in both modes and at SS, TT and FF, with the pending list empty. It ended::
+
+    SIGNOFF FAIL dpu (not signed off): 28 passed; failed: electrical;
+    not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup is met with +34.5 ps at SS (+180 ps at TT, +258 ps at FF), and hold
+with +5.8 ps at FF (+29.5 ps at SS, +18.4 ps at TT), in both modes. The
+faults check planted the five own-check faults that need no routed database
+and caught each. The miss is the slew limit::
+
+    fail slew/func/SS: 71 pins over; worst _47906_/A1 0.3712 ns (at most 0.32)
+    fail slew/func/FF: 52 pins over; worst _47906_/A1 0.3748 ns (at most 0.32)
+
+64 of the pins are the ``A1`` inputs of AO21 cells on one net, which
+``_45947_`` (``INVx8_ASAP7_75t_L``) drives to 109 loads in the result
+queue's write-back buffer, with 73 to 88 fF of load. The rest lie on scan
+port nets, where the wire between a south-edge pin and its port buffer is
+long. R06 passed this check by 0.5 ps (0.3195 ns at ``scan_out_buf_14``).
+The flow repairs slew on estimated wires with no margin, so a net at the
+limit before routing can end over it. A trial in a scratch session swapped
+the inverter to its SLVT twin, which has the same footprint. That is not
+enough for the port nets, which need buffers and routing. The row
+``dpu:electrical:slew/*`` now stands in ``signoff/pending``, and the next
+run sets a slew margin for the flow's repair and repairs slew in the ECO.
+
+7. Static drop
+==============
+
+The drop at each SRAM and the worst in the core, before (R06) and after the
+SRAMs were moved to one phase of the M7 supply pitch (R08), are given below
+(``make ir-by-macro``, 4 mW per SRAM, an estimate).
+
+==================  ===========  ===========  ===========  ===========
+instance            VDD R06      VDD R08      VSS R06      VSS R08
+==================  ===========  ===========  ===========  ===========
+``u_obank0``        1.21%        1.18%        1.58%        1.58%
+``u_obank1``        1.22%        1.20%        1.59%        1.58%
+``u_obank2``        1.27%        1.18%        2.27%        1.58%
+``u_obank3``        1.19%        1.20%        1.56%        1.58%
+``u_pbank0``        1.21%        1.18%        1.58%        1.58%
+``u_pbank1``        1.24%        1.20%        1.60%        1.58%
+worst in the core   1.40%        1.35%        2.27%        1.59%
+==================  ===========  ===========  ===========  ===========
+
+Every SRAM now lies under three M7 lines of each supply, and ``u_obank2``
+reads like the others.
+
+8. Own checks
+=============
+
+Every own check passed on the run of record's databases and netlists.
+
+=======================  ================================================
+check                    result
+=======================  ================================================
+floorplan and scan       ``check_floorplan.tcl: all checks pass``
+SLVT share               4.4% on the final database
+register-file ports      setup +252.0 ps or more at SS, hold +15.8 ps or
+                         more at FF (the write-back port)
+scan shift               16 chains, 8,459 cells, on the placed and the
+                         final netlist
+four-state reset         no control output unknown 32 cycles after reset
+latency                  14 cycles, limit 19
+views                    the LEF and both Liberty models pass every check
+=======================  ================================================

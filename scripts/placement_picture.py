@@ -463,7 +463,7 @@ def main():
         fail(f"{other} of {len(cells)} standard cells ({100 * share:.1f}%) are 'other', "
              f"above {100 * args.max_other:.0f}%: the name patterns do not fit this netlist")
 
-    title = f"dpu placement by unit: {os.path.relpath(db_path, ROOT) if db_path.startswith(ROOT) else db_path}"
+    title = f"dpu placement by unit: {os.path.basename(db_path)}"
     width, height = draw(data, label, args.png, args.width, args.physical, title)
     print(f"placement_picture: wrote {args.png} ({width} x {height})")
 
