@@ -181,3 +181,48 @@ four-state reset         no control output unknown 32 cycles after reset
 latency                  14 cycles, limit 19
 views                    the LEF and both Liberty models pass every check
 =======================  ================================================
+
+9. Worst paths
+==============
+
+The worst setup path at SS of each group, on the extracted final database
+in functional mode (``make worst-paths``), is given below, in ps. The full
+report of each stands in ``build/reports/worst_paths.txt``.
+
+::
+
+    accumulate loop        349.5  accumulator to accumulator: u_dot_path.u_accumulator.acc_value[17]$_DFF_P_/QN -> u_dot_path.u_accumulator.acc_value[67]$_DFF_P_/D
+    regfile read           252.0  register file to register file: u_regfile.g_lane[0].addr_q[4]$_DFF_P_/QN -> u_regfile.g_lane[1].operand_q[27]$_DFF_P_/D
+    regfile bypass         292.5  load unit to register file: u_load_unit.copy_valid$_DFF_PN0_/QN -> u_regfile.g_lane[1].operand_q[27]$_DFF_P_/D
+    SRAM read u_pbank0     671.9  SRAM u_pbank0 to psum store: u_dot_path.u_psum_store.u_pbank0.u_macro/rd_out[83] -> u_dot_path.u_psum_store.restore_data[83]$_DFF_P_/D
+    SRAM read u_pbank1     684.6  SRAM u_pbank1 to psum store: u_dot_path.u_psum_store.u_pbank1.u_macro/rd_out[83] -> u_dot_path.u_psum_store.restore_data[83]$_DFF_P_/D
+    SRAM read u_obank0     570.0  SRAM u_obank0 to operand A mux: u_operand_banks.u_obank0.u_macro/rd_out[17] -> u_operand_banks.opa[17]$_DFF_P_/D
+    SRAM read u_obank1     607.4  SRAM u_obank1 to operand A mux: u_operand_banks.u_obank1.u_macro/rd_out[26] -> u_operand_banks.opa[26]$_DFF_P_/D
+    SRAM read u_obank2     612.4  SRAM u_obank2 to operand A mux: u_operand_banks.u_obank2.u_macro/rd_out[33] -> u_operand_banks.opa[33]$_DFF_P_/D
+    SRAM read u_obank3     563.8  SRAM u_obank3 to operand A mux: u_operand_banks.u_obank3.u_macro/rd_out[36] -> u_operand_banks.opa[36]$_DFF_P_/D
+    operand load in        331.7  operand load port to load unit: ld_data[56] -> u_load_unit.wr_data[56]$_DFF_P_/D
+    operand load out       323.0  load unit to operand load port: u_load_unit.ld_ready$_DFF_PN0_/QN -> ld_ready
+    operation in           414.3  operation port to op queue: op_valid -> u_op_queue.in_valid$_DFF_PN0_/D
+    operation out          419.1  op queue to operation port: u_op_queue.op_ready$_DFF_PN0_/QN -> op_ready
+    result in               37.6  result port to result queue: res_ready -> u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA
+    result out             345.0  result queue to result port: u_result_queue.res_valid$_DFF_PN0_/QN -> res_valid
+    register port in      2798.6  register port to register bridge: cfg_wdata[22] -> u_cfg_bridge.wdata[22]$_DFF_P_/D
+    register port out     2830.3  register bridge to register port: u_cfg_bridge.cfg_rdata[7]$_DFF_PN0_/QN -> cfg_rdata[7]
+    scan in                329.8  scan port to register file: scan_in[1] -> u_regfile.entries[889]$_DFFE_PP_/SI
+    scan out               216.4  op queue to scan port: u_op_queue.copy_group[0]$_DFF_PN0_/QN -> scan_out[7]
+    clock-gate enables      37.6  result port to result queue: res_ready -> u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA
+    worst overall 1         37.6  result port to result queue: res_ready -> u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA
+    worst overall 2         59.8  result port to result queue: res_ready -> u_result_queue.g_fifo[5].u_cg_entry.u_icg/ENA
+    worst overall 3         61.8  result port to result queue: res_ready -> u_result_queue.g_fifo[2].u_cg_entry.u_icg/ENA
+    worst overall 4         63.3  result port to result queue: res_ready -> u_result_queue.g_fifo[4].u_cg_entry.u_icg/ENA
+    worst overall 5         65.4  result port to result queue: res_ready -> u_result_queue.g_fifo[0].u_cg_entry.u_icg/ENA
+    worst overall 6         65.6  result port to result queue: res_ready -> u_result_queue.g_fifo[1].u_cg_entry.u_icg/ENA
+    worst overall 7         76.2  op queue to op queue: u_op_queue.sq_rd_ptr[1]$_DFF_PN0_/QN -> u_op_queue.n_fields[17]$_DFF_PN0_/D
+    worst overall 8         91.8  exponent look-ahead to accumulator: u_dot_path.u_exp_predict.shift_s9$_DFF_P_/QN -> u_dot_path.u_accumulator.acc_value[67]$_DFF_P_/D
+    worst overall 9         93.0  exponent look-ahead to accumulator: u_dot_path.u_exp_predict.shift_s9$_DFF_P_/QN -> u_dot_path.u_accumulator.acc_value[81]$_DFF_P_/D
+    worst overall 10        94.6  exponent look-ahead to accumulator: u_dot_path.u_exp_predict.shift_s9$_DFF_P_/QN -> u_dot_path.u_accumulator.acc_value[79]$_DFF_P_/D
+
+The worst paths of the block run from ``res_ready`` to the clock-gate
+enables of the result FIFO. The accumulate loop keeps +349.5 ps and the
+register-file read +252.0 ps. Sign-off's worst setup (+34.5 ps) is the same
+``res_ready`` path, 3 ps apart from the flow's own timing.
