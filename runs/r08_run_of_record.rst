@@ -64,6 +64,11 @@ constraints (``scan_en`` free), the ECO's first session read::
 so no endpoint missed hold before the ECO, where R06 had 179 under 10 ps
 and two below 0 at sign-off.
 
+Measured again on R08 (``make hold-shift``), routing moved hold much as in
+R06 between registers (worst -16.8 ps, 1% at -9.6 ps across leaves), and
+the scan chain heads, now repaired to 45 ps, ended at +34.2 ps or more on
+extracted wires, where R06's ended at -11.5 ps at FF in the flow's timing.
+
 4. ECO
 ======
 

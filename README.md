@@ -25,8 +25,8 @@ a clean clone to GDS and the hand-off views with `make signoff`, ECO
 included. Its `signoff run` gave SIGNOFF FAIL: 28 checks passed, hold and
 the static drop among them, and one failed, the slew limit at 71 pins, which
 was not yet in `signoff/pending` when the run started. The row now stands
-there with its figure and cause, and `signoff run --only electrical` gives
-OPEN. Every own check passed. RTL freeze is declared (commit `17a49e8`)
+there with its figure and cause, and `signoff run --only electrical` now
+reports the check as open. Every own check passed. RTL freeze is declared (commit `17a49e8`)
 and the outline is fixed.
 
 ## Targets and results
