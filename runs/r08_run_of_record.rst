@@ -231,3 +231,16 @@ The worst paths of the block run from ``res_ready`` to the clock-gate
 enables of the result FIFO. The accumulate loop keeps +349.5 ps and the
 register-file read +252.0 ps. Sign-off's worst setup (+34.5 ps) is the same
 ``res_ready`` path, 3 ps apart from the flow's own timing.
+
+10. Register-file ports
+=======================
+
+``make regfile-slack`` on the extracted final database printed::
+
+    port                       from     to  setup SS  setup FF   hold SS   hold FF
+    read lane 0                   3     32     274.9     606.2     224.6     112.9
+    read lane 1                   3     32     252.0     592.6     206.8     116.0
+    read lane 2                   3     32     297.8     588.0     156.9      95.0
+    read lane 3                   3     32     302.7     641.9     146.6      78.2
+    vector write (128 bit)      132   1153     292.5     603.3      67.5      29.0
+    write-back (32 bit)          38   1153     287.5     638.0      45.4      15.8

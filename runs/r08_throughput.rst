@@ -60,7 +60,8 @@ rides on the first row of the next DOT.
 3. Final netlist
 ================
 
-The sign-off run of R06 simulated the same workload on the final netlist.
+The sign-off run of R08, the run of record, simulated the same workload on
+the final netlist.
 Its gate-level simulation ran it from four initial states (three random
 seeds and all ones), and its activity run for the power analysis ran it once
 more. Every one of these runs printed the same window line as the RTL,
@@ -69,23 +70,23 @@ more. Every one of these runs printed the same window line as the RTL,
 4. Power
 ========
 
-R06 reports the power below at TT on the final netlist, with the activity of
+R08 reports the power below at TT on the final netlist, with the activity of
 the workload run.
 
 =================  ======
 group              mW
 =================  ======
 SRAMs              39.3
-combinational      7.5
-clock              4.3
+combinational      7.7
+clock              4.2
 sequential         4.3
-total              55.4
+total              55.5
 =================  ======
 
 The figure is an estimate. The SRAM model is abstract and has a typical view
 only, and the SRAM power rests on that model. The activity comes from a
 simulation without cell delays, so glitch power is left out. The power is
-also the average over the whole run of 6,211 ns (5,591 cycles, 344 nJ),
+also the average over the whole run of 6,211 ns (5,591 cycles, 345 nJ),
 which includes the fill of the matrix, the vectors outside the window and
 the quiet cycles at the end, not over the window alone.
 
@@ -100,9 +101,9 @@ workload                     figure                                run
 RTL, bench workload          1.000 multiply-adds per lane and      R08
                              cycle, 4.0 per cycle, 3.6 x 10^9 per
                              second at 900 MHz
-final netlist, gate level    1.000 per lane and cycle, 2,048       R06
+final netlist, gate level    1.000 per lane and cycle, 2,048       R08
                              cycles in the window
-final netlist, power at TT   55.4 mW, 39.3 mW of it in the SRAMs   R06
+final netlist, power at TT   55.5 mW, 39.3 mW of it in the SRAMs   R08
                              (estimate)
 ===========================  ====================================  ==========
 
