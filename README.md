@@ -133,7 +133,7 @@ port budgets.
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift | `build/views/dpu_func.sdc`, `build/views/dpu_shift.sdc` |
 
-Release 1.0 is commit `43570df`, tagged `v1.0`. It is not signed off: the slew miss under "Open items" stands open, and `signoff run signoff/dpu.toml --release` was therefore not run.
+Release 1.0 is commit `103f281`, tagged `v1.0`. It is not signed off: the slew miss under "Open items" stands open, and `signoff run signoff/dpu.toml --release` was therefore not run.
 
 ## Using the repository
 
