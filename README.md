@@ -147,7 +147,7 @@ run it. `build/` holds every generated file and is never committed.
 | `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views (about five hours in R08, three and a half of them detailed routing on 14 threads), runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds everything to GDS and the views (about five and a half hours in R08, three and a half of them detailed routing on 14 threads), runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report` | own checks on the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
