@@ -170,6 +170,7 @@ if {$row_failures} {
     pass "no row within 1.9 um of an SRAM"
 }
 
+set uncovered 0
 foreach channel $channels {
     lassign $channel left bottom right top bank
     set covered 0
@@ -183,9 +184,12 @@ foreach channel $channels {
     }
     if {!$covered} {
         fail "channel beside $bank has no partial placement blockage"
+        incr uncovered
     }
 }
-if {[llength $channels] == 3} {
+if {[llength $channels] != 3} {
+    fail "[llength $channels] channels found, expected 3"
+} elseif {!$uncovered} {
     pass "partial blockages over the three channels"
 }
 

@@ -105,6 +105,13 @@ command = "bash -c 'mkdir -p build/checks && DPU_DB=build/orfs/results/asap7/dpu
 says    = "FAIL u_obank2 top edge at"
 needs   = ["build/orfs/results/asap7/dpu/base/3_3_place_gp.odb"]
 
+[[fault]]
+name    = "channel_blockage_removed"
+build   = "bash -c 'DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 tests/faults/drop_channel_blockage.tcl'"
+command = "bash -c 'mkdir -p build/checks && DPU_DB=build/orfs/results/asap7/dpu/base/3_3_place_gp.odb openroad -exit -no_init -threads 2 -log build/checks/check_floorplan.log scripts/check_floorplan.tcl'"
+says    = "has no partial placement blockage"
+needs   = ["build/orfs/results/asap7/dpu/base/3_3_place_gp.odb"]
+
 # vt-share
 [[fault]]
 name    = "slvt_logic_placed"

@@ -6,6 +6,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
+# Slew and capacitance are repaired to this share below their limits
+# (percent). The flow repairs them on estimated wires; R08's extracted route
+# then read up to 16% over the limit of 320 ps on a 109-load net that the
+# estimate had placed under it, so the wires that this ECO rebuilds get the
+# same allowance with some to spare.
+set slew_margin 20
+
 foreach name {DPU_SDC FILL_CELLS DPU_ECO_HOLD_MARGIN} {
     if {![info exists ::env($name)]} {
         error "eco.tcl: $name is not set"
@@ -34,15 +41,17 @@ foreach corner {slow fast} {
 proc report_eco {stage} {
     set setup [sta::worst_slack -max -scene slow]
     set hold  [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-    puts [format "eco.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps" \
-              $stage $setup $hold]
+    set slew  [sta::max_slew_violation_count]
+    set cap   [sta::max_capacitance_violation_count]
+    puts [format "eco.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps, %d pins over their slew limit, %d over their capacitance limit" \
+              $stage $setup $hold $slew $cap]
     report_tns -digits 2
-    return [list $setup $hold]
+    return [list $setup $hold $slew $cap]
 }
 
-lassign [report_eco "before"] setup_before hold_before
+lassign [report_eco "before"] setup_before hold_before slew_before cap_before
 set hold_margin $::env(DPU_ECO_HOLD_MARGIN)
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && $cap_before == 0} {
     puts "eco.tcl: nothing to repair, 5_route.odb is the routed database unchanged"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -55,25 +64,40 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin} {
 # Fillers go first: locked ones would stay and leave no free site.
 remove_fillers
 set before [dict create]
-set locked {}
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
 }
 
 # The same layer derating as the flow's global route
 source $::env(DPU_HOOKS)/global_route_pre.tcl
 global_route -start_incremental
 
-if {$setup_before < 0} {
+# Nets that the ECO buffers are timed on wire-load estimates until they are
+# routed again (EST-0027); eco_extract.tcl reads them extracted afterwards.
+if {$slew_before > 0 || $cap_before > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+}
+# The buffers that repair_design adds delay the paths through them, so setup
+# is read again after it.
+if {[sta::worst_slack -max -scene slow] < 0} {
     repair_timing -setup -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Cells that kept their master and place are locked while the new and resized
+# ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [$inst getLocation] x y
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

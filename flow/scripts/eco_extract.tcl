@@ -31,4 +31,7 @@ set hold_slow [sta::worst_slack -min -scene slow]
 set hold_fast [sta::worst_slack -min -scene fast]
 puts [format "eco_extract.tcl: %s: worst setup %.2f ps at slow, worst hold %.2f ps at slow, %.2f ps at fast" \
           $::env(DPU_ECO_STAGE) $setup $hold_slow $hold_fast]
+puts [format "eco_extract.tcl: %s: %d pins over their slew limit, %d over their capacitance limit" \
+          $::env(DPU_ECO_STAGE) [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators -digits 4
 report_tns -digits 2
