@@ -27,8 +27,10 @@ view                contents
 ``dpu_shift.sdc``   scan shift constraints
 ==================  ==========================================================
 
-Figures marked R08 come from the run of record, R08 (a clean-checkout
-build to GDS, views and a full sign-off of the frozen design). The other
+Figures marked R09 come from the run of record, R09 (a clean-checkout
+build to GDS, views and a full sign-off of the frozen design, which kept
+the stages of R08 up to detailed routing and redid the ECO and all later
+stages). The other
 figures are fixed by the specification.
 
 2. Outline and pins
@@ -53,19 +55,19 @@ south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
 =====  =====  ====  ========================================================
 
 ``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. The register port's group follows the register bridge along the south edge, so its position can move between runs. Within
-a group the pins are in order at a pitch of 0.096 um. The positions of R08
+a group the pins are in order at a pitch of 0.096 um. The positions of R09
 are given below.
 
 ==================================  =====  ====================  ===========
 pins                                edge   along the edge (um)   run
 ==================================  =====  ====================  ===========
-``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R08
-``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R08
-``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R08
-``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R08
-``clk``                             south  x 104.160             R08
-``rst_n``                           south  x 114.144             R08
-``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R08
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R09
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R09
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R09
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R09
+``clk``                             south  x 104.160             R09
+``rst_n``                           south  x 114.144             R09
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R09
 ==================================  =====  ====================  ===========
 
 3. Clocks
@@ -89,10 +91,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      281.2              189.6 to 316.9    R08
-``clk``      FF      166.6              117.7 to 196.4    R08
-``cfg_clk``  SS      125.0              93.2 to 109.5     R08
-``cfg_clk``  FF      72.2               57.6 to 63.6      R08
+``clk``      SS      281.3              189.6 to 317.1    R09
+``clk``      FF      166.7              117.7 to 196.5    R09
+``cfg_clk``  SS      125.0              93.2 to 109.5     R09
+``cfg_clk``  FF      72.2               57.6 to 63.6      R09
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -127,13 +129,18 @@ least of each interface's ports.
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +347.8 ps   +462.2 ps   +144.2 ps  +62.0 ps   R08
-operation      +423.0 ps   +534.2 ps   +147.6 ps  +62.9 ps   R08
-result         +49.4 ps    +272.0 ps   +68.8 ps   +31.9 ps   R08
-register port  +2808.8 ps  +2885.2 ps  +85.4 ps   +37.6 ps   R08
-scan chains    +340.4 ps   +395.8 ps   +55.3 ps   +33.2 ps   R08
-scan chain 15  +2816.2 ps  +2866.1 ps  +109.8 ps  +75.6 ps   R08
+operand load   +347.9 ps   +462.2 ps   +144.2 ps  +62.0 ps   R09
+operation      +422.9 ps   +534.1 ps   +147.7 ps  +63.0 ps   R09
+result         +49.3 ps    +271.9 ps   +68.6 ps   +31.8 ps   R09
+register port  +2808.8 ps  +2885.2 ps  +85.4 ps   +37.6 ps   R09
+scan chains    +144.5 ps   +355.3 ps   +55.5 ps   +33.4 ps   R09
+scan chain 15  +2816.8 ps  +2866.7 ps  +109.1 ps  +75.0 ps   R09
 =============  ==========  ==========  =========  =========  ===
+
+The scan chains' setup margin at SS fell from +340.4 ps in R08 to +144.5 ps
+in R09 at ``scan_in[10]``, whose long net from the south edge got two
+repeaters in the post-route slew repair. The margin is inside the 500 ps
+budget, so the chip's side of the path keeps the full budget.
 
 The models leave out the following, which the chip must take from this
 document or from the block's sign-off:
@@ -207,14 +214,14 @@ section 4.
 
 The block has 16 scan chains. Each chain's cells are on one clock, so no
 chain crosses a domain. Every flop is on a chain, and every clock gate takes
-``scan_en`` as its test enable. The chains of R08 are given below.
+``scan_en`` as its test enable. The chains of R09 are given below.
 
 =======  ===========  =====  ===
 chain    clock        cells  run
 =======  ===========  =====  ===
-0 to 8   ``clk``      559    R08
-9 to 14  ``clk``      558    R08
-15       ``cfg_clk``  80     R08
+0 to 8   ``clk``      559    R09
+9 to 14  ``clk``      558    R09
+15       ``cfg_clk``  80     R09
 =======  ===========  =====  ===
 
 The test controls are set as below.
@@ -230,7 +237,7 @@ shift       1            1              10 ns each
 their asynchronous reset and have a scan mux in front, because the ASAP7
 scan flop has none. The order of the cells on each chain and which of them
 shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R08 without error.
+shift mode on the final netlist of R09 without error.
 
 8. M7 reservation
 =================
@@ -269,8 +276,8 @@ cross. The static drop limit is 2% per rail with 4 mW per SRAM.
 =======  ===============  =====  ===
 rail     worst drop       limit  run
 =======  ===============  =====  ===
-``VDD``  1.35% (9.4 mV)   2%     R08
-``VSS``  1.59% (11.1 mV)  2%     R08
+``VDD``  1.35% (9.4 mV)   2%     R09
+``VSS``  1.59% (11.1 mV)  2%     R09
 =======  ===============  =====  ===
 
 9.3 Power at the workload
@@ -283,10 +290,10 @@ without cell delays, so glitch power is left out.
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  55.5 mW  R08
-SRAMs                  39.3 mW  R08
-clock network          4.2 mW   R08
-leakage                0.9 mW   R08
+total                  55.5 mW  R09
+SRAMs                  39.3 mW  R09
+clock network          4.2 mW   R09
+leakage                0.9 mW   R09
 =====================  =======  ===
 
 10. Estimates and open items
@@ -299,19 +306,14 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below are open in R08.
+The items below are open in R09.
 
 ========================  ===================================================
-item                      state in R08
+item                      state in R09
 ========================  ===================================================
-slew                      71 pins exceed 0.32 ns at SS, worst 0.371 ns. Most
-                          lie on one inverter's net of 109 loads in the
-                          result queue. The rest lie on scan port nets with
-                          a long wire between the pin and the port buffer.
-                          Neither touches a functional port budget.
-hold margin               Hold is met with +5.8 ps at FF. The block's own
-                          aim of 10 ps for flat timing at the chip is not
-                          met, so the chip should time the block flat
+hold margin               Hold is met with +9.6 ps at FF. The block's own
+                          aim of 10 ps for flat timing at the chip is missed
+                          by 0.4 ps, so the chip should time the block flat
                           rather than from the models alone.
 port hold in the models   The models leave more hold margin at the ports
                           than sign-off finds (section 4).

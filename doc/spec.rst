@@ -576,6 +576,27 @@ leaves about 50 between 0 and 10 ps for the ECO, none below 0, while 20 ps
 would raise 6,900 to spare the ECO about 45 endpoints. The scan chain heads
 get 30 ps more (45 ps), which covers their worst shift. The margins stand in ``flow/margins.mk``.
 
+9.2 Slew and capacitance after routing
+--------------------------------------
+
+The limits are the Liberty ones: 320 ps of transition on every pin and the
+cells' output capacitance, at every corner. The flow repairs both with no
+margin on estimated wires, at placement, after the clock tree and after
+global routing. On the extracted route of R08, 71 pins stood over 320 ps at
+SS, worst 371 ps (16% over). 64 were loads of one net, an ``INVx8`` with 109
+loads in the result queue's write-back buffer, which the estimate had put
+under the limit. The rest were on scan port nets, where a south-edge pin
+lies far from its port buffer.
+
+The post-route ECO (``flow/scripts/eco.tcl``) therefore repairs slew and
+capacitance on the extracted route before it repairs timing, with a margin
+of 20%: every net over 256 ps or 80% of its capacitance limit is buffered or
+its driver resized, on estimated wires for the new nets, and only the
+changed nets are routed again. 20% covers the 16% that the estimate missed
+by on R08. On R08's routed database it found 19 nets, resized 5 cells and
+added 15 buffers; the extracted route after the ECO had no pin over either
+limit (run R09).
+
 10. Derived sizes
 =================
 
