@@ -89,7 +89,7 @@ check          R09
 slack          setup +35.0 ps SS, +180.4 TT, +258.0 FF; hold +9.6 ps FF, +29.5 SS, +18.9 TT
 electrical     0 pins over 0.32 ns; worst slew 0.2826 ns at ``scan_in_buf_10/A`` (SS), worst load 14.1 fF
 ir             VDD 1.35%, VSS 1.59%
-drc            0 violations; 23,715 markers of rules that stock blocks break too
+drc            0 violations on 62 of the die's 308 windows; 23,715 markers of rules that stock blocks break too
 lvs, routing   clean, 0 opens and shorts of 56,436 signal nets
 equiv, rtl     pass; rtl 0 differences in 64 random runs of 20,000 cycles
 bench          15 of 15
@@ -164,8 +164,16 @@ R08: worst -16.9 ps across clock leaves, 1% at -9.6 ps.
 7. Release run
 ==============
 
-See the README for the result of ``signoff run signoff/dpu.toml --release``
-on this database.
+``signoff run signoff/dpu.toml --release --out <own folder> -j 8`` at commit
+``6e3f651``, on the same database, took 32 minutes and ended::
+
+    PASS  faults       9 of 9 items passed, 520 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The nine faults include the three marked ``release``, which damage the
+final database (SLVT share, register-file write-back, scan flush), and the
+record check compared all 16 figures with ``runs/signoff.csv``.
 
 8. Open
 =======

@@ -58,7 +58,7 @@ the SRAMs, power, IR drop) are estimates.
 | scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R09, `make scan-sim-final` |
 | four-state reset | no unknown control output | none unknown | R09, `make reset-x` |
 | static IR drop | at most 2% per rail (estimate) | VDD 1.35%, VSS 1.59%; 1.18 to 1.20% and 1.58% at the SRAMs | R09 sign-off, `make ir-by-macro` |
-| DRC, LVS, antennas | clean | DRC: 0 (23,715 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R09 sign-off |
+| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,715 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R09 sign-off |
 | power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R09 sign-off |
 
 ## Register-file ports
@@ -133,7 +133,13 @@ port budgets.
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift | `build/views/dpu_func.sdc`, `build/views/dpu_shift.sdc` |
 
-Release 1.0 is commit `103f281`, tagged `v1.0`. It is not signed off: the slew miss under "Open items" stands open, and `signoff run signoff/dpu.toml --release` was therefore not run.
+Release 1.1 carries the R09 records and is tagged `v1.1`. `signoff run
+signoff/dpu.toml --release` on R09's database at commit `6e3f651` gave
+SIGNOFF PASS: 30 checks passed, the nine own-check faults among them (the
+three that need the routed database included), and the record check found
+all 16 figures of `runs/signoff.csv` as measured. Later commits touch
+documents only. Release 1.0 (commit `103f281`, tag `v1.0`, R08) was not
+signed off.
 
 ## Using the repository
 
