@@ -133,7 +133,7 @@ port budgets.
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift | `build/views/dpu_func.sdc`, `build/views/dpu_shift.sdc` |
 
-Release 1.1 carries the R09 records and is tagged `v1.1`. `signoff run
+Release 1.1 is commit `e7290aa`, tagged `v1.1`, and carries the R09 records. `signoff run
 signoff/dpu.toml --release` on R09's database at commit `6e3f651` gave
 SIGNOFF PASS: 30 checks passed, the nine own-check faults among them (the
 three that need the routed database included), and the record check found
