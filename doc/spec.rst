@@ -547,19 +547,19 @@ endpoint once on the global-route estimate and once on extracted wires
 gives it for the endpoints whose estimated slack was under 50 ps, by path
 class, as extracted minus estimated slack.
 
-==========================  =====  =====  ======  ======  ======
-path class                  corner count  worst   1%      median
-==========================  =====  =====  ======  ======  ======
-register, same leaf         FF     1185    -7.0    -3.2    -1.3
-register, same leaf (SI)    FF     5010   -11.1    -4.1    -0.6
-register, other leaf        FF     3106   -16.1   -11.4    -1.3
-register, other leaf        SS      718   -17.1   -12.3    -2.2
-register, other leaf (SI)   FF     2943   -19.1    -6.2    -0.6
-SRAM input                  FF      784   -21.9    -8.6    -1.2
-data input port             SS      104   -10.2    -7.1    +5.2
-scan chain head (SI)        SS        7   -30.8   -30.6    -8.4
-scan chain head (SI)        FF       11   -21.6   -21.1    -7.1
-==========================  =====  =====  ======  ======  ======
+==========================  ======  =====  ======  ======  ======
+path class                  corner  count  worst   1%      median
+==========================  ======  =====  ======  ======  ======
+register, same leaf         FF      1185    -7.0    -3.2    -1.3
+register, same leaf (SI)    FF      5010   -11.1    -4.1    -0.6
+register, other leaf        FF      3106   -16.1   -11.4    -1.3
+register, other leaf        SS       718   -17.1   -12.3    -2.2
+register, other leaf (SI)   FF      2943   -19.1    -6.2    -0.6
+SRAM input                  FF       784   -21.9    -8.6    -1.2
+data input port             SS       104   -10.2    -7.1    +5.2
+scan chain head (SI)        SS         7   -30.8   -30.6    -8.4
+scan chain head (SI)        FF        11   -21.6   -21.1    -7.1
+==========================  ======  =====  ======  ======  ======
 
 Between registers the shift follows the clock leaves, which are estimated
 with the same wire model as the data. It is small on one leaf and up to

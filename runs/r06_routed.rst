@@ -91,14 +91,14 @@ Three probes followed, each stopped early:
 
 The router's counts at each checkpoint of its first pass were:
 
-=========================  =====  =====  ===========  ===========
-run                        10%    20%    30%          40%
-=========================  =====  =====  ===========  ===========
-ECO, with derating         0      0      516,564      516,564
-ECO, without derating      0      0      516,564      (stopped)
-unchanged, router only     0      (stopped)
-unchanged, empty GRT       0      (stopped)
-=========================  =====  =====  ===========  ===========
+=========================  =========  =========  ===========  ===========
+run                        10%        20%        30%          40%
+=========================  =========  =========  ===========  ===========
+ECO, with derating         0          0          516,564      516,564
+ECO, without derating      0          0          516,564      (stopped)
+unchanged, router only     0          (stopped)
+unchanged, empty GRT       0          (stopped)
+=========================  =========  =========  ===========  ===========
 
 The jump to the same 516,564 with and without the derating shows that the
 derating is not the cause. The two probes without a change were stopped

@@ -24,7 +24,7 @@ signoff/dpu.toml --release`` followed at ``6e3f651`` (section 7).
 ==========================  ===========  ===================================
 stage                       time         note
 ==========================  ===========  ===================================
-synthesis to detailed route R08's        kept by the content stamps (R08 run record)
+synthesis to routing        R08's        kept by the content stamps (R08 run record)
 ECO, extraction before      2 min        71 pins over the slew limit
 ECO                         94 min       15 buffers, 5 resized, 8 hold buffers
 ECO, extraction after       2 min        no pin over the slew limit
@@ -132,7 +132,7 @@ check                    R09
 check-floorplan          all checks pass (placed database)
 vt-share-final           SLVT 2,438 of 56,010 cells, 4.4%
 regfile-slack            setup +252.4 ps or more at SS, hold +15.8 ps or more at FF
-scan-sim, scan-sim-final 16 chains, 8,459 cells, 128 bits each, on both netlists
+scan-sim and -final      16 chains, 8,459 cells, 128 bits each, on both netlists
 reset-x                  control outputs known 32 cycles after reset
 latency                  14 cycles, limit 19
 view-report              PASS
