@@ -106,11 +106,11 @@ Nothing stands in `signoff/pending`. The items below are the project's own.
 - The ECO's slew repair put two `HB1xp67` repeaters on the `scan_in[10]`
   net. The scan chains' setup margin at the port fell from +340 to +145 ps,
   inside its budget (the integration notes, section 4).
-- R09 was made in steps on one clean clone: R08's stages to detailed
-  routing (R08 at `1e5c058` and `634a262`), the ECO and later stages at
-  `348ca60`, and sign-off at `2b33a39`. A single `make signoff` from an
-  empty build has been run through sign-off in R08, not since the ECO
-  change.
+- R09 was made in steps on one clean clone. The stages to detailed
+  routing are R08's (made at `1e5c058` and `634a262`), the ECO and later
+  stages ran at `348ca60`, and sign-off at `2b33a39`. The last single
+  `make signoff` from an empty build through sign-off was R08's; none has
+  run since the ECO change.
 - The Liberty models leave more hold margin at the ports than sign-off
   finds (the integration notes, section 4), so the chip takes port hold from
   sign-off.
