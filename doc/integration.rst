@@ -100,10 +100,33 @@ clock        corner  mean arrival (ps)  model range (ps)  run
 The mean arrival is the one that sign-off measures. It is the reference of
 the budgets, and the models' clock tree figures are not.
 
+Both figures are taken over the same registers, the flops of each domain
+(80 on ``cfg_clk``, 8,379 on ``clk``), and both leave out the clock gates.
+They differ in where the clock starts. The mean arrival is measured with the
+constraints' ``BUFx2_ASAP7_75t_L`` driving the clock pin and with the 5%
+derates, while the models are written with an ideal edge at the pin and no
+derate. The driver adds about 24 ps at SS on ``cfg_clk``, so its mean lies
+above the model's range. Measured from an ideal edge at the pin, the mean
+falls inside the range at every corner, as the table below shows.
+
+===========  ======  ==================  ==================  ================  ===
+clock        corner  with driver (ps)    ideal edge (ps)     model range (ps)  run
+===========  ======  ==================  ==================  ================  ===
+``clk``      SS      281.3 (238 to 344)  241.1 (198 to 304)  189.6 to 317.1    R09
+``clk``      FF      166.7 (138 to 200)  150.4 (122 to 184)  117.7 to 196.5    R09
+``cfg_clk``  SS      125.0 (119 to 127)  101.2 (95 to 103)   93.2 to 109.5     R09
+``cfg_clk``  FF      72.2 (71 to 73)     60.4 (59 to 62)     57.6 to 63.6      R09
+===========  ======  ==================  ==================  ================  ===
+
+Each entry gives the mean over the flops, with the least and the greatest
+pin arrival (midway between early and late) in parentheses. A chip that
+drives the clock pins harder or softer than ``BUFx2_ASAP7_75t_L`` moves the
+mean by the difference in the driver's delay.
+
 4. Port timing
 ==============
 
-Every port is registered next to its pin. The chip may use the budget below
+The chip may use the budget below
 for its own part of each path, counted from the mean clock arrival. The
 minimum port delay is 0 on every port, so the chip's inputs to the block
 may change at the mean arrival, and the block's outputs change no earlier.
@@ -158,6 +181,41 @@ document or from the block's sign-off:
   sign-off finds, so port hold is taken from sign-off (section 10).
 
 Bits 30 to 0 of ``op_data`` are unread and have no arc.
+
+Most ports are registered at the pin, with only the port buffer and hold
+buffers between the pin and the flop. The valid and request inputs pass
+logic. Each of ``ld_valid`` and ``op_valid`` passes an AND gate and the scan
+mux in front of its reset flop, and ``cfg_req`` passes the scan mux only.
+``res_ready`` reaches the enables of the result FIFO's six clock gates
+through four gates and two inverters, and that path is the block's worst
+(+35.0 ps at SS in R09, as in sign-off). The delay inside the block that the
+chip's budget must allow for is given below in ps, for the worst port of
+each group. An input counts from the pin to the register's data or enable
+pin, without its setup time. An output counts from the register's clock pin
+to the pin, so it contains the clock-to-output delay and the inverter after
+the flop's QN output. Inverters and buffers are not counted as levels.
+
+==========================================  ===========  ===============  =======  =======  ========  ===
+ports                                       clock        pin to register  SS late  FF late  FF early  run
+==========================================  ===========  ===============  =======  =======  ========  ===
+``ld_data``                                 ``clk``      buffers          190.1    96.7     69.1      R09
+``ld_valid``                                ``clk``      2 levels         203.6    106.6    94.9      R09
+``ld_ready``                                ``clk``      buffers          258.8    135.8    118.3     R09
+``op_data``                                 ``clk``      buffers          137.7    69.1     58.9      R09
+``op_valid``                                ``clk``      2 levels         189.9    94.4     82.5      R09
+``op_ready``                                ``clk``      buffers          201.0    99.5     86.1      R09
+``res_ready``                               ``clk``      4 levels         318.8    170.5    85.9      R09
+``res_valid``                               ``clk``      buffers          163.0    80.8     69.6      R09
+``res_data``                                ``clk``      buffers          147.4    74.6     47.7      R09
+``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          127.7    64.8     41.8      R09
+``cfg_req``                                 ``cfg_clk``  1 level          88.7     49.1     43.2      R09
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          140.2    70.1     51.1      R09
+``scan_in``                                 both         buffers          411.0    215.2    68.7      R09
+``scan_out``                                both         buffers          338.9    254.0    55.2      R09
+==========================================  ===========  ===============  =======  =======  ========  ===
+
+Two of the 16 scan inputs and bits 30 to 0 of ``op_data`` have no timed
+path in functional mode.
 
 5. Resets
 =========

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # worst_paths.tcl
-# Worst setup path of each path group
+# Worst paths, port paths and clock arrivals
 # ------------------------------------------------------------------------------
 
 foreach name {DPU_DB DPU_SPEF DPU_WORST_OUT DPU_SDC RESULTS_DIR SLOW_LIB_FILES FAST_LIB_FILES} {
@@ -12,7 +12,8 @@ set db_path   [file join $::env(RESULTS_DIR) $::env(DPU_DB)]
 set spef_path $::env(DPU_SPEF)
 set out_path  $::env(DPU_WORST_OUT)
 set mode      [expr {[info exists ::env(DPU_WORST_MODE)] ? $::env(DPU_WORST_MODE) : "func"}]
-set rules_path [file join [file dirname [file normalize [info script]]] unit_names.tsv]
+set script    [file normalize [info script]]
+set rules_path [file join [file dirname $script] unit_names.tsv]
 foreach {what path} [list database $db_path SPEF $spef_path "unit rules" $rules_path] {
     if {![file isfile $path]} {
         error "worst_paths.tcl: $what $path does not exist"
@@ -24,6 +25,74 @@ if {![file isdirectory [file dirname $out_path]]} {
 if {$mode ni {func flow}} {
     error "worst_paths.tcl: DPU_WORST_MODE is $mode, not func or flow"
 }
+
+# ==============================================================================
+# One session for each corner
+# ==============================================================================
+
+# With both corners loaded in one session, the clock latencies and the port
+# driver mix between them, and SS setup reads 2.4 ps above sign-off. Each
+# corner is therefore timed in a session of its own, and this one only joins
+# their reports.
+if {![info exists ::env(DPU_WORST_CORNER)]} {
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    set failures {}
+    foreach corner {slow fast} {
+        file delete -force $out_path.$corner.tables $out_path.$corner.paths
+        set ::env(DPU_WORST_CORNER) $corner
+        if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $threads $script \
+                        >@ stdout 2>@ stderr} message]} {
+            lappend failures "session at $corner: [lindex [split $message \n] end]"
+        }
+        unset ::env(DPU_WORST_CORNER)
+    }
+
+    set tables {}
+    set paths {}
+    foreach corner {slow fast} {
+        foreach part {tables paths} {
+            set name $out_path.$corner.$part
+            if {![file isfile $name]} {
+                lappend failures "session at $corner wrote no $part"
+                continue
+            }
+            set file [open $name]
+            set text [read $file]
+            close $file
+            if {![regexp "\nend of $corner $part\n\$" $text]} {
+                lappend failures "$part of the session at $corner end early"
+            }
+            regsub "end of $corner $part\n\$" $text "" text
+            lappend $part $text
+            file delete $name
+        }
+    }
+
+    set file [open $out_path w]
+    puts $file "Worst paths, port paths and clock arrivals, extracted, one session per corner"
+    puts $file "database  $db_path"
+    puts $file "SPEF      $spef_path"
+    puts $file "SDC       $::env(DPU_SDC)"
+    puts $file "mode      $mode ([expr {$mode eq "func" ? "scan_en held at 0, as sign-off's func mode" : "scan_en free with the flow's 500 ps budget"}])"
+    puts $file "Slacks and delays in ps. Paths through an SRAM rest on its typical-only view and are estimates.\n"
+    puts $file [join $tables ""]
+    puts $file [join $paths ""]
+    if {[llength $failures]} {
+        puts $file "FAILED:\n  [join $failures "\n  "]"
+    }
+    close $file
+    puts "worst_paths.tcl: wrote $out_path"
+    if {[llength $failures]} {
+        error "worst_paths.tcl: FAIL:\n  [join $failures "\n  "]"
+    }
+    exit
+}
+
+set corner $::env(DPU_WORST_CORNER)
+if {$corner ni {slow fast}} {
+    error "worst_paths.tcl: DPU_WORST_CORNER is $corner, not slow or fast"
+}
+set corner_name [dict get {slow SS fast FF} $corner]
 
 # ==============================================================================
 # Unit of an instance or port
@@ -44,7 +113,6 @@ close $file
 proc unit_of {name} {
     set name [string map {\\ ""} $name]
     if {[string first / $name] < 0} {
-        # a port
         foreach {pattern unit} {
             ^ld_ "operand load port" ^op_ "operation port" ^res_ "result port"
             ^cfg_ "register port" ^scan_ "scan port" rst_n$ "reset port"
@@ -72,25 +140,29 @@ proc plain {name} {
 }
 
 # ==============================================================================
-# Timing at SS, extracted
+# Timing at one corner, extracted
 # ==============================================================================
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+# The settings follow sign-off's timing sessions: one corner, the SPEF read
+# again after the constraints (their set_load comes after the first reduction
+# of every net), on-chip variation, and recovery and clock-gating checks.
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
 }
 read_db $db_path
-read_spef -corner slow $spef_path
-read_spef -corner fast $spef_path
+read_spef $spef_path
 if {$mode eq "func"} {
-    # the constraints then hold scan_en at 0 as sign-off's func mode does
     unset -nocomplain ::env(DPU_SCAN_EN_FREE)
 }
 set ::clock_tree_built 1
 source $::env(DPU_SDC)
+read_spef $spef_path
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+set_cmd_units -time ps
+# clk and cfg_clk are asynchronous, and every search would warn of it
+suppress_message STA 1010
 
 # ==============================================================================
 # Groups
@@ -190,120 +262,286 @@ proc by_slack {a b} {
     return [expr {$x < $y ? -1 : ($x > $y ? 1 : 0)}]
 }
 
-# Worst setup paths at SS, most critical first
-proc worst_paths {selection count} {
-    set ends [find_timing_paths {*}$selection -path_delay max -scenes slow \
+proc worst_paths {side selection count} {
+    set ends [find_timing_paths {*}$selection -path_delay $side \
                   -group_path_count $count -sort_by_slack]
     return [lrange [lsort -command by_slack $ends] 0 [expr {$count - 1}]]
+}
+
+proc literal {name} {
+    return "``[plain $name]``"
 }
 
 proc row {group path} {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
-    return [list $group [format "%.1f" [sta::time_sta_ui [$path slack]]] \
-                [plain $start] [plain $end] [unit_of $start] [unit_of $end]]
+    return [list $group [$path check_role] [format "%+.1f" [sta::time_sta_ui [$path slack]]] \
+                [literal $start] [literal $end] [unit_of $start] [unit_of $end]]
 }
 
-# Full report of one path. The search frees its path ends at the next
-# find_timing_paths, so each is reported before the next search.
-proc full_report {group path} {
+# The search frees its path ends at the next find_timing_paths, so each is
+# reported before the next search.
+proc full_report {title path} {
     sta::redirect_string_begin
     sta::report_path_ends [list $path]
     set report [sta::redirect_string_end]
-    return [join [list [string repeat = 78] $group [string repeat = 78] $report] "\n"]
+    return [join [list [string repeat = 78] $title [string repeat = 78] $report] "\n"]
+}
+
+# reStructuredText simple table, with a sentence above it
+proc table {title header rows} {
+    set widths [lmap field $header {string length $field}]
+    foreach fields $rows {
+        set widths [lmap width $widths field $fields {expr {max($width, [string length $field])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $title "" $rule]
+    foreach fields [concat [list $header] [list {}] $rows] {
+        if {$fields eq {}} {
+            lappend lines $rule
+            continue
+        }
+        lappend lines [string trimright [join [lmap width $widths field $fields {format "%-${width}s" $field}] "  "]]
+    }
+    lappend lines $rule ""
+    return [join $lines "\n"]
 }
 
 set args {-format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1}
 sta::parse_report_path_options report_checks args full 0
 
-set rows {}
+set sides [expr {$corner eq "slow" ? {max min} : {min}}]
+set header {group check slack start end "start unit" "end unit"}
+set tables {}
 set reports {}
 set failures {}
-foreach {group selection} $groups {
-    set args {}
-    set empty {}
-    foreach {key description objects} $selection {
-        if {![llength $objects]} {
-            lappend empty $description
+foreach side $sides {
+    set check [dict get {max setup min hold} $side]
+    set rows {}
+    foreach {group selection} $groups {
+        set args {}
+        set empty {}
+        foreach {key description objects} $selection {
+            if {![llength $objects]} {
+                lappend empty $description
+            }
+            lappend args $key $objects
         }
-        lappend args $key $objects
+        if {[llength $empty]} {
+            lappend failures "$check $group: nothing matches [join [lsort -unique $empty] {; }]"
+            lappend rows [list $group NONE "(no object matches)" "" "" "" ""]
+            continue
+        }
+        set paths [worst_paths $side $args 1]
+        if {![llength $paths]} {
+            lappend failures "$check $group: no constrained path"
+            lappend rows [list $group NONE "(no constrained path)" "" "" "" ""]
+            continue
+        }
+        lappend rows [row $group [lindex $paths 0]]
+        lappend reports [full_report "$check at $corner_name, $group" [lindex $paths 0]]
     }
-    if {[llength $empty]} {
-        lappend failures "$group: nothing matches [join [lsort -unique $empty] {; }]"
-        lappend rows [list $group NONE "(no object matches)" "" "" ""]
-        continue
+    lappend tables [table "Worst $check path of each group at $corner_name:" $header $rows]
+
+    set rows {}
+    set overall [worst_paths $side {} 10]
+    if {[llength $overall] < 10} {
+        lappend failures "$check: [llength $overall] constrained paths, not 10"
     }
-    set paths [worst_paths $args 1]
-    if {![llength $paths]} {
-        lappend failures "$group: no constrained path"
-        lappend rows [list $group NONE "(no constrained path)" "" "" ""]
-        continue
+    if {[llength $overall]} {
+        lappend reports [full_report "$check at $corner_name, worst overall 1" [lindex $overall 0]]
     }
-    lappend rows [row $group [lindex $paths 0]]
-    lappend reports [full_report $group [lindex $paths 0]]
+    set rank 0
+    foreach path $overall {
+        lappend rows [lreplace [row [incr rank] $path] 0 0 $rank]
+    }
+    lappend tables [table "Ten worst $check paths at $corner_name:" [lreplace $header 0 0 rank] $rows]
 }
 
-set overall [worst_paths {} 10]
-if {![llength $overall]} {
-    lappend failures "ten worst: no constrained path"
-    lappend rows [list "worst overall" NONE "(no constrained path)" "" "" ""]
-} else {
-    lappend reports [full_report "worst overall 1" [lindex $overall 0]]
+# ==============================================================================
+# Port paths
+# ==============================================================================
+
+# Delay inside the block from an input pin to the first register, or from the
+# last register's clock pin to an output pin, on each port's worst path. Cells
+# other than buffers and inverters count as logic levels. Inverters are left
+# out because the ASAP7 flops have only a QN output, so every output has one.
+proc inside {path side} {
+    set points [get_property $path points]
+    set levels 0
+    foreach point [lrange $points 1 end-1] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+        set view [[$pin instance] liberty_cell]
+        if {$view ne "NULL" && ![$view is_buffer] && ![$view is_inverter]} {
+            incr levels
+        }
+    }
+    set first [get_property [lindex $points 0] pin]
+    set start [get_property [lindex $points 0] arrival]
+    if {![$first is_top_level_port]} {
+        # an output path starts at QN, so it counts from the clock pin
+        set clock [get_full_name [get_property $path startpoint_clock]]
+        set start ""
+        dict for {key time} [::clock_arrival::edges [lindex [[dict get $::clock_pins [$first instance]] vertices] 0] rise $side] {
+            if {[lindex $key 0] eq $clock} {
+                set start [sta::time_sta_ui $time]
+            }
+        }
+        if {$start eq ""} {
+            error "worst_paths.tcl: no $clock arrival at the clock pin of [get_full_name [$first instance]]"
+        }
+    }
+    return [list [expr {[get_property [lindex $points end] arrival] - $start}] $levels]
 }
-set rank 0
-foreach path $overall {
-    lappend rows [row "worst overall [incr rank]" $path]
+
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [$pin instance] $pin
 }
+
+proc port_group {name} {
+    return [regsub {\[\d+\]$} [plain $name] {[*]}]
+}
+
+set port_sides [expr {$corner eq "slow" ? {max} : {max min}}]
+set ports_done {}
+set port_rows {}
+set port_registers {}
+foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
+    set name [plain [get_full_name $port]]
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || [sta::is_clock [sta::get_port_pin $port]]} continue
+    set key [expr {$direction eq "input" ? "-from" : "-to"}]
+    set group [port_group $name]
+    foreach side $port_sides {
+        set paths [find_timing_paths $key $port -path_delay $side -group_path_count 1]
+        if {![llength $paths]} {
+            dict lappend port_rows [list $group $direction $side] [list $name none]
+            continue
+        }
+        set path [lindex $paths 0]
+        lassign [inside $path $side] delay levels
+        set register [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+        if {![$register is_top_level_port]} {
+            dict set port_registers [plain [get_full_name [$register instance]]] 1
+        }
+        dict lappend port_rows [list $group $direction $side] \
+            [list $name $delay $levels [plain [get_full_name $register]]]
+    }
+}
+
+set rows {}
+dict for {key entries} $port_rows {
+    lassign $key group direction side
+    set timed [lsearch -all -inline -not -index 1 $entries none]
+    set untimed [expr {[llength $entries] - [llength $timed]}]
+    if {![llength $timed]} {
+        lappend rows [list $group [string range $direction 0 end-3] [dict get {max late min early} $side] \
+                          0+[llength $entries] "" "" "" "(no constrained path)" ""]
+        continue
+    }
+    set through [llength [lsearch -all -inline -not -index 2 $timed 0]]
+    set sorted [lsort -real -index 1 [expr {$side eq "max" ? "-decreasing" : "-increasing"}] $timed]
+    lassign [lindex $sorted 0] worst delay levels register
+    set most [lindex [lsort -integer -index 2 -decreasing $timed] 0 2]
+    lappend rows [list $group [string range $direction 0 end-3] [dict get {max late min early} $side] \
+                      [expr {$untimed ? "[llength $timed]+$untimed" : [llength $timed]}] $through $most \
+                      [format "%.1f" $delay] [literal $worst] [literal $register]]
+}
+lappend tables [table "Port paths at $corner_name, inside the block (late: longest, early: shortest of the group; through: ports with logic between pin and register; +N ports untimed):" \
+                    {ports dir delay timed through levels ps "worst port" register} $rows]
+
+# ==============================================================================
+# Clock arrivals
+# ==============================================================================
+
+# The registers that sign-off's mean arrival counts, the clock gates it leaves
+# out, and the registers on port paths. The midway latency of each pin is
+# sign-off's own (the SDC's helper), early and late are the timer's.
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set rows {}
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+    if {![dict exists $latencies $clock]} {
+        lappend failures "clock $clock: no register latency"
+        continue
+    }
+    set sets [dict create "registers (mean)" {} "port registers" {} "clock gates" {}]
+    dict for {pin corners} [dict get $latencies $clock] {
+        dict lappend sets "registers (mean)" $pin
+        if {[dict exists $port_registers [plain [get_full_name [$pin instance]]]]} {
+            dict lappend sets "port registers" $pin
+        }
+    }
+    foreach pin [pins_named [cells_of_master ICGx*] CLK] {
+        if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+            dict lappend sets "clock gates" $pin
+        }
+    }
+    dict for {label pins} $sets {
+        if {![llength $pins]} {
+            lappend rows [list $clock $label 0 "" "" "" "" ""]
+            continue
+        }
+        set early {}
+        set late {}
+        set midway {}
+        foreach pin $pins {
+            # a clock gate has no active edge of its own, and its rise opens it
+            set vertex [lindex [$pin vertices] 0]
+            set edge [::clock_arrival::active_edge $vertex]
+            if {$edge eq ""} {
+                set edge rise
+            }
+            foreach {side values} {min early max late} {
+                set found {}
+                dict for {tag time} [::clock_arrival::edges $vertex $edge $side] {
+                    if {[lindex $tag 0] eq $clock} {
+                        lappend found $time
+                    }
+                }
+                if {[llength $found]} {
+                    lappend $values [tcl::mathfunc::$side {*}$found]
+                }
+            }
+            set found [::clock_arrival::at_vertex $vertex $edge]
+            if {[dict exists $found $clock]} {
+                lappend midway [lindex [dict get $found $clock] 1]
+            }
+        }
+        set ps {apply {{seconds} {format %.1f [sta::time_sta_ui $seconds]}}}
+        lappend rows [list $clock $label [llength $pins] \
+                          [{*}$ps [tcl::mathfunc::min {*}$early]] [{*}$ps [tcl::mathfunc::max {*}$late]] \
+                          [expr {[llength $midway] ? [{*}$ps [tcl::mathfunc::min {*}$midway]] : ""}] \
+                          [expr {[llength $midway] ? [{*}$ps [tcl::mathfunc::max {*}$midway]] : ""}] \
+                          [expr {[llength $midway] ? [{*}$ps [expr {[tcl::mathop::+ {*}$midway] / [llength $midway]}]] : ""}]]
+    }
+    set mean [mean_clock_arrival $clock]
+    lappend rows [list $clock "mean_clock_arrival" "" "" "" "" "" [format %.1f $mean]]
+}
+lappend tables [table "Clock arrivals at $corner_name, with the chip's driver on the clock pin (midway: between early and late):" \
+                    {clock pins count "early min" "late max" "midway min" "midway max" "midway mean"} $rows]
 
 # ==============================================================================
 # Report
 # ==============================================================================
 
-set widths {0 0 0 0 0 0}
-set header {group "slack ps" startpoint endpoint "start unit" "end unit"}
-foreach r [concat [list $header] $rows] {
-    set new {}
-    foreach width $widths field $r {
-        lappend new [expr {max($width, [string length $field])}]
-    }
-    set widths $new
-}
-proc table_line {widths fields} {
-    set line ""
-    foreach width $widths field $fields align {- "" - - - -} {
-        append line [format "%${align}${width}s  " $field]
-    }
-    return [string trimright $line]
-}
-
-set text {}
-lappend text "Worst setup paths at SS (scene slow, path_delay max), extracted"
-lappend text "database  $db_path"
-lappend text "SPEF      $spef_path"
-lappend text "SDC       $::env(DPU_SDC)"
-lappend text "mode      $mode ([expr {$mode eq "func" ? "scan_en held at 0, as sign-off's func mode" : "scan_en free with the flow's 500 ps budget"}])"
-lappend text ""
-lappend text [table_line $widths $header]
-lappend text [table_line $widths [lmap w $widths {string repeat - $w}]]
-foreach r $rows {
-    lappend text [table_line $widths $r]
-}
-lappend text ""
-set summary [join $text "\n"]
-# line by line: one long puts comes out garbled in the log
-foreach line $text {
+set text [join $tables "\n"]
+foreach line [split $text "\n"] {
     puts $line
 }
-
-set file [open $out_path w]
-puts $file $summary
-puts $file [join $reports "\n"]
 if {[llength $failures]} {
-    puts $file "FAILED:\n  [join $failures "\n  "]"
+    append text "\nFAILED at $corner_name:\n  [join $failures "\n  "]\n"
 }
+set file [open $out_path.$corner.tables w]
+puts -nonewline $file "$text\n"
+puts $file "end of $corner tables"
 close $file
-puts "worst_paths.tcl: wrote $out_path"
+set file [open $out_path.$corner.paths w]
+puts $file [join $reports "\n"]
+puts $file "end of $corner paths"
+close $file
 
 if {[llength $failures]} {
-    error "worst_paths.tcl: FAIL [llength $failures] groups:\n  [join $failures "\n  "]"
+    error "worst_paths.tcl: FAIL at $corner_name, [llength $failures] items:\n  [join $failures "\n  "]"
 }
