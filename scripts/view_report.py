@@ -24,6 +24,8 @@ parser.add_argument("--views", default=str(ROOT / "build/views"))
 parser.add_argument("--lef")
 parser.add_argument("--slow-lib")
 parser.add_argument("--fast-lib")
+parser.add_argument("--slow-min-lib")
+parser.add_argument("--fast-min-lib")
 parser.add_argument("--sdc", default=str(ROOT / "constraints/dpu_func.sdc"))
 parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
 parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
@@ -37,6 +39,8 @@ views = Path(args.views)
 lef_path = Path(args.lef or views / "dpu.lef")
 lib_paths = {"slow": Path(args.slow_lib or views / "dpu_slow.lib"),
              "fast": Path(args.fast_lib or views / "dpu_fast.lib")}
+min_lib_paths = {"slow": Path(args.slow_min_lib or views / "dpu_slow_min.lib"),
+                 "fast": Path(args.fast_min_lib or views / "dpu_fast_min.lib")}
 corner_names = {"slow": "SS", "fast": "FF"}
 
 lines = []
@@ -272,6 +276,10 @@ def read_tech_layers(path):
                 layer[key] = round(float(words[1]) * 1000)
             elif key == "SPACING" and len(words) == 2 and key not in layer:
                 layer[key] = round(float(words[1]) * 1000)
+            elif key == "SPACINGTABLE" and words[1:2] == ["PARALLELRUNLENGTH"]:
+                rows = [index for index, word in enumerate(words) if word == "WIDTH"]
+                layer["WIDTH_SPACING"] = [(round(float(words[index + 1]) * 1000),
+                                           round(float(words[index + 2]) * 1000)) for index in rows]
         layers[found.group(1)] = layer
     if not layers:
         stop(f"{path}: no LAYER")
@@ -309,13 +317,15 @@ def uncovered(rects, box):
 
 
 def blocked_tracks(rects, first, pitch, count, margin, height):
-    """Tracks that a rect comes within margin of, anywhere over the height."""
+    """Tracks that a rect comes within margin(rect) of, anywhere over the height."""
     change = np.zeros(count + 1, dtype=np.int64)
-    for x0, y0, x1, y1 in rects:
+    for rect in rects:
+        x0, y0, x1, y1 = rect
         if y1 <= 0 or y0 >= height:
             continue
-        low = math.floor((x0 - margin - first) / pitch) + 1
-        high = math.ceil((x1 + margin - first) / pitch) - 1
+        reach = margin(rect)
+        low = math.floor((x0 - reach - first) / pitch) + 1
+        high = math.ceil((x1 + reach - first) / pitch) - 1
         low, high = max(low, 0), min(high, count - 1)
         if low <= high:
             change[low] += 1
@@ -546,7 +556,6 @@ def read_sdc(path, port_names):
         }
         proc unknown {args} { error "command [lindex $args 0] is not modelled by view_report.py" }
         set ::clock_tree_built 1
-        set ::env(DPU_SCAN_EN_FREE) 1
     """)
     try:
         tcl.eval(text)
@@ -571,10 +580,12 @@ width, height = die[2] - die[0], die[3] - die[1]
 lef = read_lef(lef_path)
 tech = read_tech_layers(Path(args.platform) / "lef/asap7_tech_1x_201209.lef")
 cells = {corner: read_liberty(path) for corner, path in lib_paths.items()}
+min_cells = {corner: read_liberty(path) for corner, path in min_lib_paths.items()}
 
 say(f"view_report  {lef_path}")
 for corner, path in lib_paths.items():
     say(f"             {path}")
+    say(f"             {min_lib_paths[corner]}")
 say(f"             {args.sdc}")
 
 # ==============================================================================
@@ -619,12 +630,24 @@ say(f"M7 track grid from {source}:")
 say(f"  first x {um(first)} um, pitch {um(pitch)} um, {count} tracks inside the die")
 
 margin = m7["WIDTH"] // 2 + m7["SPACING"]
-say(f"  a track is open when no OBS or pin comes within {um(margin)} um of its centre")
-say(f"  (half the {um(m7['WIDTH'])} um wire and the {um(m7['SPACING'])} um spacing) over the full height")
+width_spacing = sorted(m7.get("WIDTH_SPACING", [(0, m7["SPACING"])]))
+
+
+def shape_margin(rect):
+    """Half the wire and the spacing that the shape's width calls for."""
+    shape_width = min(rect[2] - rect[0], rect[3] - rect[1])
+    spacing = max([m7["SPACING"]] + [space for least, space in width_spacing if shape_width >= least])
+    return m7["WIDTH"] // 2 + spacing
+
+
+say(f"  a track is open when no OBS or pin comes within half the {um(m7['WIDTH'])} um wire and the")
+say("  spacing that the shape's width calls for ("
+    + ", ".join(f"{um(space)} um from {um(least)} um" for least, space in width_spacing)
+    + ") of its centre over the full height")
 
 m7_obstructions = obstructions.get("M7", [])
 m7_pins = [shape[1:] for pin in lef["pins"].values() for shape in pin["shapes"] if shape[0] == "M7"]
-blocked = blocked_tracks(m7_obstructions + m7_pins, first, pitch, count, margin, height)
+blocked = blocked_tracks(m7_obstructions + m7_pins, first, pitch, count, shape_margin, height)
 tracks = first + pitch * np.arange(count)
 reserved = np.arange(count) % 3 == 0
 open_tracks = tracks[~blocked]
@@ -647,10 +670,18 @@ check(len(open_free) == 0,
       + (" (x " + ", ".join(um(x) for x in open_free[:6]) + (" ...)" if len(open_free) > 6 else ")")
          if len(open_free) else ""))
 
+# Outside the reserved tracks the other tracks are closed one by one, so the
+# gaps between their obstructions must be too narrow for a wire.
 bands = [(x - margin, 0, x + margin, height) for x in tracks[reserved]]
-area, point = uncovered(m7_obstructions + m7_pins + bands, outline)
-where = f", e.g. at ({um(point[0])}, {um(point[1])})" if point else ""
-check(area == 0, f"M7 outside the reserved tracks: {area / 1e6:.3f} um2 neither OBS nor pin{where}")
+spans = sorted((x0, x1) for x0, y0, x1, y1 in m7_obstructions + m7_pins + bands if y0 <= 0 and y1 >= height)
+widest, where, reach = 0, 0, 0
+for x0, x1 in spans + [(width, width)]:
+    if x0 - reach > widest:
+        widest, where = x0 - reach, reach
+    reach = max(reach, x1)
+room = m7["WIDTH"] + 2 * m7["SPACING"]
+check(widest < room, f"M7 outside the reserved tracks: widest strip without OBS or pin {um(widest)} um "
+      f"at x {um(where)}, a wire needs {um(room)} um")
 
 # ==============================================================================
 # Supply and signal pins
@@ -767,14 +798,21 @@ def interface_of(port):
     return next(name for name, patterns in interfaces if any(fnmatchcase(port, p) for p in patterns))
 
 
+# Ports held by case analysis have no arc, as at sign-off
+held_ports = {port for port, _ in sdc["case"]}
 budgets = {}
 for entry in sdc["delays"]:
+    if entry["port"] in held_ports:
+        continue
     key = (entry["port"], entry["kind"])
     budgets.setdefault(key, {"clock": entry["clock"]})[entry["bound"]] = entry["value"]
 
 models = {corner: liberty_ports(cell, load, lib_paths[corner].name) for corner, cell in cells.items()}
+min_models = {corner: liberty_ports(cell, load, min_lib_paths[corner].name) for corner, cell in min_cells.items()}
+port_margins = {corner: {} for corner in lib_paths}
 order = [(name, clock, kind) for name, _ in interfaces for clock in sdc["clocks"] for kind in ("input", "output")]
 missing_arcs = {}
+unmodelled = []
 for corner in lib_paths:
     ports = models[corner]
     rows = {}
@@ -783,6 +821,7 @@ for corner in lib_paths:
         period = sdc["clocks"][clock]
         mean = arrival[(clock, corner)]
         arcs = ports.get(port, {}).get("arcs", {})
+        min_arcs = min_models[corner].get(port, {}).get("arcs", {})
         row = rows.setdefault((interface_of(port), clock, kind), {
             "ports": 0, "budget": set(), "late": None, "early": None, "setup": None, "hold": None,
             "late_port": "", "hold_port": "", "no_arc": []})
@@ -799,12 +838,14 @@ for corner in lib_paths:
             hold_slack = mean + budget.get("min", 0.0) - early - hold_margin
         else:
             delay = arcs.get(("rising_edge", clock))
-            if delay is None:
+            early_delay = min_arcs.get(("rising_edge", clock))
+            if delay is None or early_delay is None:
                 row["no_arc"].append(port)
                 continue
-            late, early = delay[1], delay[0]
+            late, early = delay[1], early_delay[0]
             setup_slack = period - budget["max"] - (late - mean) - setup_margin
             hold_slack = early - mean - budget.get("min", 0.0) - hold_margin
+        port_margins[corner][(port, kind)] = (setup_slack, hold_slack)
         if row["late"] is None or late > row["late"]:
             row["late"] = late
         if row["early"] is None or (early > row["early"] if kind == "input" else early < row["early"]):
@@ -831,7 +872,7 @@ for corner in lib_paths:
             missing_arcs.setdefault((name, kind), set()).update(row["no_arc"])
         if row["late"] is None:
             say(f"  {name:14} {clock:8} {kind.replace('put', ''):3} {row['ports']:5} {budget:>6}  no arc in the model")
-            failures.append(f"{corner_names[corner]} {name} {kind}s on {clock}: no arc for any port")
+            unmodelled.append((corner, name, kind, clock, row["no_arc"]))
             continue
         if kind == "input":
             values = f"{row['late']:7.1f} {row['early']:7.1f} {'':7} {'':7}"
@@ -878,15 +919,105 @@ say()
 say("Left out of the model:")
 held = ", ".join(f"{port} = {value}" for port, value in sdc["case"])
 say(f"  - case analysis of the test mode ({held or 'none'}): ports held constant have no arc,")
-say("    and scan_en carries the flow's 500 ps budget, so its arcs are not a shift-mode figure.")
+say("    as at sign-off's functional mode, so the models give no shift-mode figure.")
 crossings = [(v, f, t) for v, f, t in sdc["max_delay"] if t]
 say(f"  - the register port's clock crossing ({len(crossings)} set_max_delay between clk and cfg_clk);")
 say("    cfg_* arcs are timed against cfg_clk only, and the crossing rests on the handshake.")
 say("  - reset timing as recovery and removal: rst_n and cfg_rst_n carry only the bound from the pin.")
-say("  - clock OCV on hold: hold constraints appear to take the capturing clock at its early arrival,")
-say("    about 10% of the insertion delay short of sign-off's view, so port hold rests on sign-off.")
-say("  - input slew: the model was written with set_driving_cell disabled, so constraints are scalar.")
+say("  - input slew: the arcs are scalar, taken with the BUFx2 driver of the constraints.")
 say("  - clock uncertainty and OCV of the chip's own paths; the margins above take the block's off.")
 say("  - SRAM timing rests on the abstract, typical-only model with a 10% derate; figures are estimates.")
+
+# ==============================================================================
+# Models against sign-off
+# ==============================================================================
+
+title("3. Model margins against sign-off")
+
+signoff_dir = report_path.parent
+tolerance = 5.0
+
+
+def signoff_ports(path):
+    """Per (port, kind): the least setup and hold slack of sign-off's paths, in ps."""
+    text = read_text(path, "sign-off timing facts")
+    found = {}
+    for line in text.splitlines():
+        words = line.split("\t")
+        if words[0] != "slack" or words[2] not in ("setup", "hold", "output setup", "output hold"):
+            continue
+        if len(words) != 7:
+            stop(f"{path}: cannot read '{line[:60]}'")
+        side, role, on_port, slack, end, start = words[1:]
+        if on_port == "1":
+            key = (end, "output")
+        elif start in port_names:
+            key = (start, "input")
+        else:
+            continue
+        index = 0 if side == "max" else 1
+        value = 1000 * float(slack)
+        pair = found.setdefault(key, [None, None])
+        if pair[index] is None or value < pair[index]:
+            pair[index] = value
+    if not found:
+        stop(f"{path}: no port slack")
+    return found
+
+
+say(f"Sign-off's port slack from {signoff_dir}/timing/func/<corner>/sta.tsv, the least over the")
+say("paths that sign-off lists from or to each port. A model margin must not exceed sign-off's,")
+say(f"and must not fall more than {tolerance:g} ps below it, at any port of the interface.")
+for corner in lib_paths:
+    label = corner_names[corner]
+    measured = signoff_ports(signoff_dir / "timing" / "func" / label / "sta.tsv")
+    groups = {}
+    for (port, kind), (setup, hold) in port_margins[corner].items():
+        if (port, kind) not in measured:
+            continue
+        reference = measured[(port, kind)]
+        for check_name, model, signoff in (("setup", setup, reference[0]), ("hold", hold, reference[1])):
+            if signoff is None:
+                continue
+            group = groups.setdefault((interface_of(port), budgets[(port, kind)]["clock"], kind, check_name), {
+                "model": None, "signoff": None, "over": None, "under": None, "ports": 0, "bad": []})
+            group["ports"] += 1
+            group["model"] = model if group["model"] is None else min(group["model"], model)
+            group["signoff"] = signoff if group["signoff"] is None else min(group["signoff"], signoff)
+            difference = model - signoff
+            if group["over"] is None or difference > group["over"][0]:
+                group["over"] = (difference, port)
+            if group["under"] is None or difference < group["under"][0]:
+                group["under"] = (difference, port)
+            if difference > 0.05 or difference < -tolerance:
+                group["bad"].append(port)
+    say()
+    say(f"{label}, ps. Difference is model less sign-off, the least of each, then its range over the ports.")
+    say()
+    say(f"  {'interface':14} {'clock':8} {'dir':3} {'check':5} {'ports':>5} {'model':>8} {'sign-off':>8}"
+        f" {'diff':>6} {'lowest':>7} {'highest':>7}  worst port")
+    for name, clock, kind in order:
+        for check_name in ("setup", "hold"):
+            group = groups.get((name, clock, kind, check_name))
+            if group is None:
+                continue
+            ok = not group["bad"]
+            worst = group["under"] if abs(group["under"][0]) > abs(group["over"][0]) else group["over"]
+            say(f"  {name:14} {clock:8} {kind.replace('put', ''):3} {check_name:5} {group['ports']:5}"
+                f" {group['model']:+8.1f} {group['signoff']:+8.1f} {group['model'] - group['signoff']:+6.1f}"
+                f" {group['under'][0]:+7.1f} {group['over'][0]:+7.1f}  {worst[1]}{'' if ok else '  FAIL'}")
+            if not ok:
+                failures.append(f"{label} {name} {kind}s on {clock} {check_name}: {len(group['bad'])} ports "
+                                f"where the model leaves more margin than sign-off or {tolerance:g} ps less "
+                                f"({', '.join(group['bad'][:3])})")
+    for where, name, kind, clock, names in unmodelled:
+        timed = [port for port in names if (port, kind) in measured]
+        if where == corner:
+            check(not timed, f"{label} {name} {kind}s on {clock} have no arc, and sign-off times "
+                  f"{len(timed)} of them" + (f" ({', '.join(timed[:3])})" if timed else ""))
+    unmatched = sorted(p for (p, k) in port_margins[corner] if (p, k) not in measured)
+    if unmatched:
+        groups_text = ", ".join(sorted({re.sub(r"\[\d+\]$", "[*]", p) for p in unmatched}))
+        say(f"  Ports with a model margin but no sign-off path: {len(unmatched)} ({groups_text})")
 
 finish(0)
