@@ -32,7 +32,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
         model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
-        ci-layout ci-function worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
+        ci-layout ci-function eco-wires signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
 
@@ -61,7 +61,7 @@ $(STAMPS)/global-place.sum: $(STAMPS)/floorplan.done FORCE
 	$(call content_sum,$(STAMPS)/floorplan.sum,$(HOOKS)/pins.tcl $(HOOKS)/global_place.tcl $(HOOKS)/scan_stitch.tcl)
 
 $(STAMPS)/place.sum: $(STAMPS)/global-place.done FORCE
-	$(call content_sum,$(STAMPS)/global-place.sum,$(HOOKS)/detail_place.tcl)
+	$(call content_sum,$(STAMPS)/global-place.sum,$(HOOKS)/detail_place.tcl flow/margins.mk)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
 	$(call content_sum,$(STAMPS)/place.sum,$(HOOKS)/cts_pre.tcl $(HOOKS)/cts_post.tcl flow/margins.mk)
@@ -120,6 +120,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	touch $@
 
+# Every net that the ECO did not change keeps its routed wires exactly
+ECO_WIRES := $(CHECKS)/eco_wires
+
+eco-wires: $(STAMPS)/eco.done
+	mkdir -p $(ECO_WIRES)
+	DPU_DB=$(RESULTS)/5_3_fillcell.odb DPU_WIRES_OUT=$(ECO_WIRES)/routed.txt \
+	    $(OPENROAD) -log $(ECO_WIRES)/routed.log scripts/wire_signatures.tcl
+	DPU_DB=$(RESULTS)/5_route.odb DPU_WIRES_OUT=$(ECO_WIRES)/eco.txt \
+	    $(OPENROAD) -log $(ECO_WIRES)/eco.log scripts/wire_signatures.tcl
+	python3 scripts/eco_wire_diff.py --before $(ECO_WIRES)/routed.txt --after $(ECO_WIRES)/eco.txt \
+	    --changed $(RESULTS)/5_4_eco_nets.txt | tee $(ECO_WIRES)/eco_wire_diff.txt
+
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	touch $@
@@ -149,11 +161,15 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/dpu.gds
 	cp $(RESULTS)/6_final.v   $(VIEWS)/dpu.v
-	cp constraints/dpu_func.sdc constraints/dpu_shift.sdc $(VIEWS)/
 	DPU_CORNER=slow DPU_VIEWS=$(CURDIR)/$(VIEWS) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_slow
 	DPU_CORNER=fast DPU_VIEWS=$(CURDIR)/$(VIEWS) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_fast
+	for corner in slow fast; do for mode in func shift; do \
+	    DPU_CORNER=$$corner DPU_MODE=$$mode DPU_VIEWS=$(CURDIR)/$(VIEWS) \
+	        $(ORFS) DPU_SDC=$(CURDIR)/constraints/dpu_$$mode.sdc run \
+	        RUN_SCRIPT=$(CURDIR)/$(HOOKS)/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	done; done
 	touch $@
 
 views: $(STAMPS)/views.done
@@ -242,9 +258,40 @@ hold-shift: $(STAMPS)/final.done
 	python3 scripts/hold_shift.py $(REPORTS)/hold_estimated.csv $(REPORTS)/hold_extracted.csv \
 	    | tee $(REPORTS)/hold_shift.txt
 
+# The abstract routed as the chip will route it, with every pin group reached
+# and M7 wires across the block on reserved tracks
+lef-trial: $(STAMPS)/views.done
+	mkdir -p build/lef_trial
+	DPU_LEF=$(VIEWS)/dpu.lef DPU_TRIAL_DIR=build/lef_trial timeout 1800 \
+	    openroad -exit -no_init -threads 4 -log build/lef_trial/lef_trial.log scripts/lef_trial.tcl
+
+# Sign-off's figures are kept apart, since every sign-off run empties its own
+# folder first and the checks below read them.
+SIGNOFF_FIGURES := $(REPORTS)/signoff
+
+signoff-figures:
+	rm -rf $(SIGNOFF_FIGURES)
+	mkdir -p $(SIGNOFF_FIGURES)
+	cd build/signoff/dpu && cp --parents report.json timing/*/*/sta.tsv $(CURDIR)/$(SIGNOFF_FIGURES)/
+
 view-report: $(STAMPS)/views.done
 	mkdir -p $(REPORTS)
-	python3 scripts/view_report.py --out $(REPORTS)/view_report.txt
+	python3 scripts/view_report.py --signoff-report $(SIGNOFF_FIGURES)/report.json --out $(REPORTS)/view_report.txt
+
+# Hand-off constraints in a plain timer, against sign-off's worst slack
+views-sdc-check: $(STAMPS)/views.done
+	mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	    libs="$$($(ORFS) -s print-$${corner^^}_LIB_FILES | sed 's/^[A-Z]*_LIB_FILES: //')"; \
+	    for mode in func shift; do \
+	        env $${corner^^}_LIB_FILES="$$libs" DPU_CORNER=$$corner DPU_MODE=$$mode DPU_VIEWS=$(VIEWS) \
+	            DPU_SIGNOFF_REPORT=$(SIGNOFF_FIGURES)/report.json \
+	            sta -no_init -exit -threads 4 scripts/views_sdc_check.tcl \
+	            | tee $(CHECKS)/views_sdc_check_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # Static drop at each SRAM, from the sign-off run's ir check
 ir-by-macro:
@@ -262,11 +309,14 @@ SIGNOFF_ARGS :=
 signoff: views
 	@status=0; \
 	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-figures || status=1; \
+	$(MAKE) --no-print-directory eco-wires || status=1; \
 	$(MAKE) --no-print-directory regfile-slack || status=1; \
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x latency scan-sim scan-sim-final || status=1; \
-	$(MAKE) --no-print-directory view-report throughput reports ir-by-macro || status=1; \
+	$(MAKE) --no-print-directory view-report views-sdc-check lef-trial || status=1; \
+	$(MAKE) --no-print-directory throughput reports ir-by-macro || status=1; \
 	exit $$status
 
 vt-share-final: $(STAMPS)/final.done

@@ -95,7 +95,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DPU_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL           = $(DPU_HOOKS)/cts_post.tcl
 
-# Timing margins: flow/margins.mk, read from the clock tree stage on
+# Repair margins: flow/margins.mk, read from placement on
 include $(DPU_ROOT)/flow/margins.mk
 
 # ==============================================================================

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # margins.mk
-# Timing repair margins for dpu, read from the clock tree on
+# Repair margins for dpu, read from placement on
 # ------------------------------------------------------------------------------
 
 # Hold is repaired before routing on wires estimated from the global route.
@@ -16,3 +16,10 @@ export DPU_SCAN_IN_HOLD_MARGIN = 30
 # Target of the post-route ECO, kept for flat timing at the chip, which reads
 # hold inside a block up to 6 ps worse.
 export DPU_ECO_HOLD_MARGIN = 10
+
+# Slew and capacitance are repaired to 20% under their limits wherever the
+# flow runs repair_design, at placement and after global routing. R08's
+# extracted route read up to 16% over the slew limit on a net that the
+# estimate had placed under it (specification, section 9.2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -168,3 +168,37 @@ name    = "result_retiming_stages"
 patch   = "tests/faults/latency_result_stages.patch"
 command = "python3 scripts/latency_probe.py"
 says    = "is above the limit of 19"
+
+# eco-wires
+[[fault]]
+name    = "held_net_rerouted"
+build   = "python3 tests/faults/reroute_held_net.py build/checks/eco_wires/eco.txt --changed build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt"
+command = "python3 scripts/eco_wire_diff.py --before build/checks/eco_wires/routed.txt --after build/checks/eco_wires/eco.txt --changed build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt"
+says    = "nets differ that the ECO did not change"
+needs   = ["build/checks/eco_wires/routed.txt", "build/checks/eco_wires/eco.txt", "build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt"]
+
+# view-report
+[[fault]]
+name    = "hold_model_optimistic"
+build   = "python3 tests/faults/optimistic_hold_model.py build/views/dpu_fast.lib 20"
+command = "bash -c 'mkdir -p build/reports && python3 scripts/view_report.py --signoff-report build/reports/signoff/report.json --out build/reports/view_report.txt'"
+says    = "where the model leaves more margin than sign-off"
+release = true
+needs   = ["build/views/dpu_fast.lib", "build/views/dpu_fast_min.lib", "build/views/dpu_slow.lib", "build/views/dpu_slow_min.lib", "build/views/dpu.lef", "build/reports/signoff/report.json", "build/reports/signoff/timing/func/SS/sta.tsv", "build/reports/signoff/timing/func/FF/sta.tsv"]
+
+# views-sdc-check
+[[fault]]
+name    = "handoff_sdc_sources_helper"
+build   = "bash -c 'echo source /opt/signoff/sdc.tcl >> build/views/dpu_func_slow.sdc'"
+command = "bash -c 'SLOW_LIB_FILES=\"$(make -s --no-print-directory -C /opt/orfs/flow DESIGN_CONFIG=$PWD/flow/config.mk print-SLOW_LIB_FILES | sed s/^SLOW_LIB_FILES:.//)\" DPU_CORNER=slow DPU_MODE=func DPU_VIEWS=build/views DPU_SIGNOFF_REPORT=build/reports/signoff/report.json sta -no_init -exit -threads 2 scripts/views_sdc_check.tcl'"
+says    = "contains source"
+release = true
+needs   = ["build/views/dpu_func_slow.sdc", "build/views/dpu.v", "build/views/dpu.spef", "build/reports/signoff/report.json"]
+
+# lef-trial
+[[fault]]
+name    = "reserved_track_closed"
+build   = "bash -c 'mkdir -p build/lef_trial/fault && python3 tests/faults/close_reserved_track.py build/views/dpu.lef build/lef_trial/fault/dpu.lef'"
+command = "bash -c 'DPU_LEF=build/lef_trial/fault/dpu.lef DPU_TRIAL_DIR=build/lef_trial/fault timeout 1800 openroad -exit -no_init -threads 4 scripts/lef_trial.tcl'"
+says    = "reserved M7 tracks closed in"
+needs   = ["build/views/dpu.lef"]

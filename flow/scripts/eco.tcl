@@ -53,6 +53,7 @@ lassign [report_eco "before"] setup_before hold_before slew_before cap_before
 set hold_margin $::env(DPU_ECO_HOLD_MARGIN)
 if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && $cap_before == 0} {
     puts "eco.tcl: nothing to repair, 5_route.odb is the routed database unchanged"
+    close [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
@@ -63,10 +64,33 @@ if {$setup_before >= 0 && $hold_before >= $hold_margin && $slew_before == 0 && $
 
 # Fillers go first: locked ones would stay and leave no free site.
 remove_fillers
+proc cell_state {inst} {
+    lassign [$inst getLocation] x y
+    return [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+    dict set before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+set wired_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+        if {[$net getWire] ne "NULL"} {
+            dict set wired_before [$net getName] 1
+        }
+    }
 }
 
 # The same layer derating as the flow's global route
@@ -91,8 +115,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    lassign [$inst getLocation] x y
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} continue
+    if {[dict get $before $name] ne [cell_state $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -103,19 +126,64 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets of every new, resized or moved cell lose their wires
+# A net is routed again when its pins changed: a pin added or removed, or a
+# pin whose cell moved or whose new master has other pin shapes. A resized
+# cell's other nets keep their wires, unless the repair removed them, as it
+# does for some nets of a resized driver.
+proc pin_shapes {master_name pin_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes {}
+    foreach pin [[$master findMTerm $pin_name] getMPins] {
+        foreach box [$pin getGeometry] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
 set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    lassign [$inst getLocation] x y
-    set now [list [[$inst getMaster] getName] $x $y]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed_cells
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set changed_nets [$net getName] $net
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+        incr changed_cells
+    }
+}
+set present [dict create]
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    dict set present $name 1
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed_nets $name $net
+        continue
+    }
+    if {[dict exists $wired_before $name] && [$net getWire] eq "NULL"} {
+        dict set changed_nets $name $net
+        incr unwired
+        continue
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set now [cell_state $inst]
+        if {![dict exists $before [$inst getName]]} {
+            dict set changed_nets $name $net
+            break
+        }
+        set old [dict get $before [$inst getName]]
+        if {$old eq $now} continue
+        set pin [[$term getMTerm] getName]
+        if {[lrange $old 1 end] ne [lrange $now 1 end]
+            || [pin_shapes [lindex $old 0] $pin] ne [pin_shapes [lindex $now 0] $pin]} {
+            dict set changed_nets $name $net
+            break
+        }
+    }
+}
+set removed_nets {}
+foreach name [dict keys $pins_before] {
+    if {![dict exists $present $name]} {
+        lappend removed_nets $name
     }
 }
 dict for {name net} $changed_nets {
@@ -124,24 +192,92 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco.tcl: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets rerouted"
-dict for {name net} $changed_nets {
-    set pins [llength [$net getITerms]]
-    if {$pins > 20} {
-        puts "eco.tcl: rerouted $name with $pins pins"
-    }
+puts "eco.tcl: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets to route ($unwired whose wires the repair removed), [llength $removed_nets] removed"
+set listing [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach name [lsort [concat [dict keys $changed_nets] $removed_nets]] {
+    puts $listing $name
+}
+close $listing
+
+# ==============================================================================
+# Route the changed nets with every other wire held
+# ==============================================================================
+
+# The incremental global route removes the wires of every net that the repair
+# touched, and the detailed router rips up and reroutes every regular net in
+# its first pass, whatever its wires. Each other routed net therefore has its
+# wire detached before the global route and attached again after the detailed
+# one. For the detailed route it is made special, with its shapes copied into
+# special wires that the router keeps as they are. Its guides are dropped,
+# since the router stops on a special net's guide (DRT-0218), and no later
+# stage reads them. Its cell pins are disconnected while it is special,
+# because pin access finds no preferred access point on a special net's pins
+# (DRT-0300) and writing access points then crashes.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $wire detach
+    lappend held [list $net $wire]
 }
 
 # The other nets' detailed wires fill many routing cells, so the incremental
 # global route reports congestion where the detailed router still finds room.
 global_route -end_incremental -allow_congestion
 
+set special {}
+foreach entry $held {
+    lassign $entry net wire
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {![$shape isVia]} {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                continue
+            }
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+        }
+    }
+    $net clearGuides
+    set terms [$net getITerms]
+    foreach term $terms {
+        $term disconnect
+    }
+    $net setSpecial
+    lappend special [list $net $wire $swire $terms]
+}
+puts "eco.tcl: [llength $held] routed nets held"
+
 # The same router settings as the flow's detailed route
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+puts "eco.tcl: detailed route of the changed nets took [expr {[clock seconds] - $route_start}] s"
+
+foreach entry $special {
+    lassign $entry net wire swire terms
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach term $terms {
+        $term connect $net
+    }
+    $wire attach $net
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
