@@ -103,18 +103,17 @@ macro obstruction by the largest M7 spacing and so sends the crossings
 round the block, so the trial gives each crossing a straight guide, as a
 chip plans its buses. The integration notes say so.
 
-==================================  ==========  ==========  ==========  ======
-abstract                            violations  pin nets    crossings   result
-==================================  ==========  ==========  ==========  ======
-R09                                 0           359         round the   FAIL
-                                                            block
-R09, straight guides                4,791 in    359         no          FAIL
-                                    the first
-                                    pass
-rewritten from R09's database       0           359         12 on their pass
-                                                            tracks
-rewritten, one track closed         not routed  not routed  not routed  FAIL
-==================================  ==========  ==========  ==========  ======
+==================================  ==========  ========  ===============  ======
+abstract                            violations  pin nets  crossings        result
+==================================  ==========  ========  ===============  ======
+R09                                 0           359       round the block  FAIL
+R09, straight guides                4,791       359       none             FAIL
+rewritten from R09's database       0           359       12 on track      pass
+rewritten, one track closed         not routed            not routed       FAIL
+==================================  ==========  ========  ===============  ======
+
+The count of 4,791 is the router's first pass. It was still at 20 after
+five passes when the trial was stopped.
 
 The rewritten abstract gave::
 
