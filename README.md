@@ -20,13 +20,20 @@ only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the six
 SRAMs on the north edge with M6 buses over them, and the logic below and
 between them. The placement by unit is in the specification, section 7.1.
 
-**Status: signed off (SIGNOFF PASS).** The run of record, R09, built the
-design on a clean clone with `make signoff`, ECO included, and its
-`signoff run` gave SIGNOFF PASS: 29 checks passed and none failed, with
-`signoff/pending` empty. Every own check passed. R09 kept R08's stages up to
-detailed routing, since no input of theirs changed, and redid the ECO, which
-now repairs slew on the extracted route, and every later stage. RTL freeze
-is declared (commit `17a49e8`) and the outline is fixed.
+**Status: release 1.1 (R09) is signed off (SIGNOFF PASS); release 1.2 is
+being built.** The run of record, R09, built the design on a clean clone with
+`make signoff`, ECO included, and its `signoff run` gave SIGNOFF PASS: 29
+checks passed and none failed, with `signoff/pending` empty. Every own check
+passed. Since then the ECO keeps every other net's routed wires, the flow
+repairs slew with a 20% margin before routing, and the hand-off views were
+reworked so that a chip team can use them as delivered (models and
+constraints that give sign-off's margins, an abstract whose reserved M7
+tracks a router can use, and a chip-level routing trial of it). These were
+tried on R09's database (the records `runs/r10_eco_probe.rst` and
+`runs/r10_handoff_probe.rst`). R10, one `make signoff` from an empty build
+at commit `43f00a0`, is the rebuild for release 1.2, and the figures below
+stay R09's until it ends. RTL freeze is declared (commit `17a49e8`) and the
+outline is fixed.
 
 ## Targets and results
 
@@ -95,25 +102,24 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 Nothing stands in `signoff/pending`. The items below are the project's own.
 
-- The ECO reroutes every net: its first pass rips up the whole design, so
-  28 changed cells cost 89 minutes of routing in R09. An ECO that holds the
-  other nets' wires has not been tried (the R09 run record).
-- Worst FF hold is +9.6 ps, 0.4 ps under the ECO's own 10 ps aim for flat
-  timing at the chip (specification, section 9.1). The hold target is met.
-- The flow repairs slew with no margin before routing, and the ECO's
-  repair on the extracted route carries the 20% margin (specification,
-  section 9.2).
-- The ECO's slew repair put two `HB1xp67` repeaters on the `scan_in[10]`
-  net. The scan chains' setup margin at the port fell from +340 to +145 ps,
-  inside its budget (the integration notes, section 4).
-- R09 was made in steps on one clean clone. The stages to detailed
-  routing are R08's (made at `1e5c058` and `634a262`), the ECO and later
-  stages ran at `348ca60`, and sign-off at `2b33a39`. The last single
-  `make signoff` from an empty build through sign-off was R08's; none has
-  run since the ECO change.
-- The Liberty models leave more hold margin at the ports than sign-off
-  finds (the integration notes, section 4), so the chip takes port hold from
-  sign-off.
+- R10 has not ended, so release 1.2 is neither built nor signed off, and no
+  figure of this page comes from the reworked flow yet.
+- R09's worst FF hold is +9.6 ps, 0.4 ps under the ECO's own 10 ps aim for
+  flat timing at the chip (specification, section 9.1). The hold target is
+  met. The reworked ECO gave +10.11 ps on R09's database by its own
+  extraction, which sign-off did not judge.
+- The ECO's detailed route still visits every routing window of the die in
+  its first two passes, about 4 minutes each on 8 threads, although only the
+  changed nets are routed (`runs/r10_eco_probe.rst`).
+- The hand-off models are exact only at the constraints' driver and 4 fF
+  load, since each arc is set from the derated path there; the slope over
+  load is nominal. Clock-tree, reset and transition arcs are nominal.
+- The shift-mode hand-off constraints hold the clock gates' SE pins at 0, a
+  workaround for the kit's gate model in OpenSTA. Another timer reading them
+  should be checked for the same result.
+- The chip-level routing trial crosses 12 of the 1,137 reserved M7 tracks,
+  with straight guides, since the global router closes M7 over any macro
+  obstruction. Its pins are reached by straight top-level wires.
 - Cell padding was judged at global route and not detail-routed
   (the R08 run record, section 5).
 
@@ -121,17 +127,21 @@ Nothing stands in `signoff/pending`. The items below are the project's own.
 
 `make views` builds the views below from the final database. They are
 built, never committed. `scripts/view_report.py` (`make view-report`)
-holds them to the outline, the reserved M7 tracks, the pin edges and the
-port budgets.
+holds them to the outline, the reserved M7 tracks, the pin edges, and each
+interface's margin against sign-off's. `scripts/views_sdc_check.tcl`
+(`make views-sdc-check`) times the constraints in plain `sta` with the
+kit's Liberty only, and `scripts/lef_trial.tcl` (`make lef-trial`) routes
+the abstract in a top level.
 
 | view | path |
 |---|---|
 | GDS | `build/views/dpu.gds` |
 | final netlist (with the physical-only cells) | `build/views/dpu.v` |
 | LEF abstract | `build/views/dpu.lef` |
-| Liberty timing model, SS and FF | `build/views/dpu_slow.lib`, `build/views/dpu_fast.lib` |
+| Liberty timing model, SS and FF, late arcs | `build/views/dpu_slow.lib`, `build/views/dpu_fast.lib` |
+| Liberty timing model, SS and FF, early arcs (read with `read_liberty -min`) | `build/views/dpu_slow_min.lib`, `build/views/dpu_fast_min.lib` |
 | parasitics | `build/views/dpu.spef` |
-| constraints, functional and shift | `build/views/dpu_func.sdc`, `build/views/dpu_shift.sdc` |
+| constraints, functional and shift, per corner | `build/views/dpu_func_slow.sdc`, `dpu_func_fast.sdc`, `dpu_shift_slow.sdc`, `dpu_shift_fast.sdc` |
 
 Release 1.1 is commit `e7290aa`, tagged `v1.1`, and carries the R09 records. `signoff run
 signoff/dpu.toml --release` on R09's database at commit `6e3f651` gave
@@ -154,14 +164,16 @@ run it. `build/` holds every generated file and is never committed.
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
 | `make signoff` | rebuilds everything to GDS and the views (about five and a half hours in R08, three and a half of them detailed routing on 14 threads; from the ECO on, with sign-off, own checks and reports, 2 h 50 min in R09), runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report` | own checks on the final database, netlist and views |
+| `make eco-wires`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
 
 The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
 `scripts/vt_share.tcl`, `scripts/report_regfile_slack.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/reset_x_check.py`,
-`scripts/latency_probe.py` and `scripts/view_report.py`. Each fails when a
+`scripts/latency_probe.py`, `scripts/view_report.py`,
+`scripts/eco_wire_diff.py` (with `scripts/wire_signatures.tcl`),
+`scripts/views_sdc_check.tcl` and `scripts/lef_trial.tcl`. Each fails when a
 tool, file or report it needs is missing, and each is seen to fail on a
 planted fault (`[[fault]]` in `signoff/dpu.toml`, and the R08 record of those faults).
 
