@@ -580,10 +580,10 @@ get 30 ps more (45 ps), which covers their worst shift. The margins stand in ``f
 --------------------------------------
 
 The limits are the Liberty ones: 320 ps of transition on every pin and the
-cells' output capacitance, at every corner. The flow repairs both with no
-margin on estimated wires, at placement, after the clock tree and after
-global routing. On the extracted route of R08, 71 pins stood over 320 ps at
-SS, worst 371 ps (16% over). 64 were loads of one net, an ``INVx8`` with 109
+cells' output capacitance, at every corner. Up to R09 the flow repaired both
+with no margin on estimated wires, at placement and after global routing.
+On the extracted route of R08, 71 pins stood over 320 ps at SS, worst
+371 ps (16% over). 64 were loads of one net, an ``INVx8`` with 109
 loads in the result queue's write-back buffer, which the estimate had put
 under the limit. The rest were on scan port nets, where a south-edge pin
 lies far from its port buffer.
@@ -596,6 +596,12 @@ changed nets are routed again. 20% covers the 16% that the estimate missed
 by on R08. On R08's routed database it found 19 nets, resized 5 cells and
 added 15 buffers; the extracted route after the ECO had no pin over either
 limit (run R09).
+
+From R10 on, the flow's own repairs carry the same 20% margin
+(``SLEW_MARGIN`` and ``CAP_MARGIN`` in ``flow/margins.mk``), so that the
+estimate's error of up to 16% stays under the limit and the ECO finds few
+pins or none to repair. The ECO keeps its margin for what routing still
+moves.
 
 10. Derived sizes
 =================
