@@ -14,18 +14,29 @@ delivered as one flat ASAP7 macro with its own clock tree, power grid and
 six SRAMs, and it runs at 900 MHz on ``clk`` with a 200 MHz register port on
 ``cfg_clk``. The chip places it as a black box from the views below.
 
-==================  ==========================================================
-view                contents
-==================  ==========================================================
-``dpu.lef``         abstract: outline, pins, obstructions
-``dpu_slow.lib``    timing model at SS (0.63 V, 100 C)
-``dpu_fast.lib``    timing model at FF
-``dpu.v``           netlist
-``dpu.gds``         layout, with the SRAMs as abstract cells
-``dpu.spef``        parasitics of the block's nets
-``dpu_func.sdc``    functional constraints
-``dpu_shift.sdc``   scan shift constraints
-==================  ==========================================================
+========================  ====================================================
+view                      contents
+========================  ====================================================
+``dpu.lef``               abstract: outline, pins, obstructions
+``dpu_slow.lib``          timing model at SS (0.63 V, 100 C), late arcs
+``dpu_slow_min.lib``      timing model at SS, early arcs
+``dpu_fast.lib``          timing model at FF, late arcs
+``dpu_fast_min.lib``      timing model at FF, early arcs
+``dpu.v``                 netlist
+``dpu.gds``               layout, with the SRAMs as abstract cells
+``dpu.spef``              parasitics of the block's nets
+``dpu_func_slow.sdc``     functional constraints at SS
+``dpu_func_fast.sdc``     functional constraints at FF
+``dpu_shift_slow.sdc``    scan shift constraints at SS
+``dpu_shift_fast.sdc``    scan shift constraints at FF
+========================  ====================================================
+
+Each model comes in two files, because a Liberty cell holds one
+clock-to-output arc. The late file is read as the library and the early one
+with ``read_liberty -min``. The constraints are written by the timer from
+the final database, one file for each mode and corner, with every port
+delay given as a number from the clock's edge. They read in a plain timer
+with the views, the kit's Liberty and the SRAM's, and need nothing else.
 
 Figures marked R09 come from the run of record, R09 (a clean-checkout
 build to GDS, views and a full sign-off of the frozen design, which kept
@@ -145,25 +156,30 @@ scan chain 15  ``cfg_clk``  2.0 ns     functional mode
 any            both         3.0 ns     shift mode
 =============  ===========  =========  ==========================================
 
-The margins left by the timing models inside these budgets are given below,
-with 30 ps of setup and 8 ps of hold uncertainty taken off. They are the
-least of each interface's ports.
+The timer's model writer leaves the 5% on-chip-variation derates out. Each
+port arc of the models is therefore set from the block's own derated path,
+with a ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load, and counted from the
+mean clock arrival. A budget timed from the mean arrival then leaves the
+block's sign-off margin, neither more nor less. The margins left inside
+these budgets are given below, with 30 ps of setup and 8 ps of hold
+uncertainty taken off. They are the least of each interface's ports, and
+come from the views of this flow written from R09's database (the R10
+hand-off probe), where each equals sign-off's within 0.05 ps.
 
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +347.9 ps   +462.2 ps   +144.2 ps  +62.0 ps   R09
-operation      +422.9 ps   +534.1 ps   +147.7 ps  +63.0 ps   R09
-result         +49.3 ps    +271.9 ps   +68.6 ps   +31.8 ps   R09
-register port  +2808.8 ps  +2885.2 ps  +85.4 ps   +37.6 ps   R09
-scan chains    +144.5 ps   +355.3 ps   +55.5 ps   +33.4 ps   R09
-scan chain 15  +2816.8 ps  +2866.7 ps  +109.1 ps  +75.0 ps   R09
+operand load   +325.5 ps   +447.6 ps   +64.0 ps   +22.2 ps   R09
+operation      +411.7 ps   +521.5 ps   +66.9 ps   +20.3 ps   R09
+result         +35.0 ps    +258.0 ps   +66.5 ps   +27.9 ps   R09
+register port  +2798.6 ps  +2879.7 ps  +42.5 ps   +16.4 ps   R09
+scan chains    +114.5 ps   +326.7 ps   +60.0 ps   +35.7 ps   R09
+scan chain 15  +2753.1 ps  +2837.2 ps  +172.6 ps  +107.7 ps  R09
 =============  ==========  ==========  =========  =========  ===
 
-The scan chains' setup margin at SS fell from +340.4 ps in R08 to +144.5 ps
-in R09 at ``scan_in[10]``, whose long net from the south edge got two
-repeaters in the post-route slew repair. The margin is inside the 500 ps
-budget, so the chip's side of the path keeps the full budget.
+The models are exact only at that driver and load, and their slope over
+load is nominal. Chip paths that differ widely from them should be timed
+flat with the block's netlist and parasitics.
 
 The models leave out the following, which the chip must take from this
 document or from the block's sign-off:
@@ -172,13 +188,11 @@ document or from the block's sign-off:
   against ``cfg_clk`` only, and the crossing into ``clk`` rests on the
   handshake of section 6.
 * The test mode. The models are written in functional mode with
-  ``scan_mode`` at 0, so ``scan_mode`` has no arc, and ``scan_en`` carries
-  the flow's 500 ps budget rather than a shift figure.
+  ``scan_en`` and ``scan_mode`` at 0, so neither has an arc. Shift mode is
+  timed with ``dpu_shift_*.sdc`` and the netlist.
 * Recovery and removal of the resets. ``rst_n`` and ``cfg_rst_n`` carry only
   a setup arc.
 * The slew of the chip's driver. The constraints are scalar.
-* Hold as sign-off sees it. The models leave more hold margin than
-  sign-off finds, so port hold is taken from sign-off (section 10).
 
 Bits 30 to 0 of ``op_data`` are unread and have no arc.
 
@@ -304,11 +318,20 @@ One M7 track in three is reserved over the whole block for the chip's
 tile-to-tile buses. The M7 track grid starts at x = 0.016 um with a pitch of
 0.064 um, so the reserved tracks lie at x = 0.016 + 0.192k um for k = 0 to
 1136, from 0.016 to 218.128 um. The LEF leaves each of them open over the
-full height of the die, with 0.048 um clear on either side of the track so
-that a minimum-width wire keeps its spacing. Everything else on M7 is
-obstructed, and M1 to M6 are obstructed over the whole die. The block's own
-M7 wires (its supply lines and a few signal wires) lie only on the other
-tracks.
+full height of the die. Every other M7 track is closed by an obstruction of
+minimum width (0.032 um) of its own, so a minimum-width wire on a reserved
+track keeps the 0.032 um spacing on either side. One obstruction over the
+gap between two reserved tracks would be a wide shape, which needs 0.072 um,
+and would close them. M1 to M6 are obstructed over the whole die. The
+block's own M7 wires (its supply lines and a few signal wires) lie only on
+the other tracks.
+
+The global router of OpenROAD widens every macro obstruction by the largest
+M7 spacing and so finds no M7 room over the block. A chip routed with it
+must guide its buses straight along the reserved tracks, as the block's
+routing trial does (``scripts/lef_trial.tcl``). In that trial a top level
+reaches every signal pin and routes 12 M7 wires across the block on
+reserved tracks spread over its width, with no violation.
 
 9. Power
 ========
@@ -373,6 +396,11 @@ hold margin               Hold is met with +9.6 ps at FF. The block's own
                           aim of 10 ps for flat timing at the chip is missed
                           by 0.4 ps, so the chip should time the block flat
                           rather than from the models alone.
-port hold in the models   The models leave more hold margin at the ports
-                          than sign-off finds (section 4).
+shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
+                          at 0 while ``scan_en`` is 1. OpenSTA takes the
+                          kit's gate with SE at 1 as passing a falling edge
+                          only, and the registers behind it would go
+                          unchecked. At 0 with ENA unknown the gate passes
+                          the clock as in shift. Another timer should be
+                          checked for the same result.
 ========================  ===================================================
