@@ -306,11 +306,12 @@ reports: worst-paths placement-picture hold-shift
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS :=
 
-signoff: views
+# The ECO's wire digests are made first, since a fault of the sign-off run
+# reads them.
+signoff: views eco-wires
 	@status=0; \
 	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
-	$(MAKE) --no-print-directory eco-wires || status=1; \
 	$(MAKE) --no-print-directory regfile-slack || status=1; \
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
