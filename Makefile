@@ -308,8 +308,9 @@ SIGNOFF_ARGS :=
 
 # The ECO's wire digests are made first, since a fault of the sign-off run
 # reads them.
-signoff: views eco-wires
+signoff: views
 	@status=0; \
+	$(MAKE) --no-print-directory eco-wires || status=1; \
 	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
 	$(MAKE) --no-print-directory regfile-slack || status=1; \
