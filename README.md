@@ -31,7 +31,7 @@ constraints that give sign-off's margins, an abstract whose reserved M7
 tracks a router can use, and a chip-level routing trial of it). These were
 tried on R09's database (the records `runs/r10_eco_probe.rst` and
 `runs/r10_handoff_probe.rst`). R10, one `make signoff` from an empty build
-at commit `43f00a0`, is the rebuild for release 1.2, and the figures below
+at commit `c984d27`, is the rebuild for release 1.2, and the figures below
 stay R09's until it ends. RTL freeze is declared (commit `17a49e8`) and the
 outline is fixed.
 
