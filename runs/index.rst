@@ -26,4 +26,5 @@ R06  route to the end     GDS, full sign-off   +46.0  0        -7.8   0         
 R07  SRAMs on M7 phase    global placement     n/a    n/a      n/a    n/a       n/a     7,328
 R08  run of record        GDS, full sign-off   +34.5  0        +5.8   0         0       7,797
 R09  slew repair in ECO   GDS, full sign-off   +35.0  0        +9.6   0         0       7,799
+R10  held-wire ECO        GDS, sign-off FAIL   +37.5  0        +10.4  0         1       7,822
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

@@ -198,7 +198,7 @@ needs   = ["build/views/dpu_func_slow.sdc", "build/views/dpu.v", "build/views/dp
 # lef-trial
 [[fault]]
 name    = "reserved_track_closed"
-build   = "bash -c 'mkdir -p build/lef_trial/fault && python3 tests/faults/close_reserved_track.py build/views/dpu.lef build/lef_trial/fault/dpu.lef'"
-command = "bash -c 'DPU_LEF=build/lef_trial/fault/dpu.lef DPU_TRIAL_DIR=build/lef_trial/fault timeout 1800 openroad -exit -no_init -threads 4 scripts/lef_trial.tcl'"
+build   = "python3 tests/faults/close_reserved_track.py build/views/dpu.lef build/views/dpu.lef"
+command = "bash -c 'mkdir -p build/lef_trial/fault && DPU_LEF=build/views/dpu.lef DPU_TRIAL_DIR=build/lef_trial/fault timeout 1800 openroad -exit -no_init -threads 4 scripts/lef_trial.tcl'"
 says    = "reserved M7 tracks closed in"
 needs   = ["build/views/dpu.lef"]

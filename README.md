@@ -21,19 +21,18 @@ SRAMs on the north edge with M6 buses over them, and the logic below and
 between them. The placement by unit is in the specification, section 7.1.
 
 **Status: release 1.1 (R09) is signed off (SIGNOFF PASS); release 1.2 is
-being built.** The run of record, R09, built the design on a clean clone with
-`make signoff`, ECO included, and its `signoff run` gave SIGNOFF PASS: 29
-checks passed and none failed, with `signoff/pending` empty. Every own check
-passed. Since then the ECO keeps every other net's routed wires, the flow
-repairs slew with a 20% margin before routing, and the hand-off views were
-reworked so that a chip team can use them as delivered (models and
-constraints that give sign-off's margins, an abstract whose reserved M7
-tracks a router can use, and a chip-level routing trial of it). These were
-tried on R09's database (the records `runs/r10_eco_probe.rst` and
-`runs/r10_handoff_probe.rst`). R10, one `make signoff` from an empty build
-at commit `c984d27`, is the rebuild for release 1.2, and the figures below
-stay R09's until it ends. RTL freeze is declared (commit `17a49e8`) and the
-outline is fixed.
+not.** R10, one `make signoff SIGNOFF_ARGS=--record` from an empty build at
+commit `c984d27`, is the first build with the ECO that keeps every other
+net's routed wires, the flow's 20% slew margin before routing and the
+reworked hand-off views. It ended SIGNOFF FAIL: 26 checks passed, and
+`routing`, `drc` and `faults` failed. Five corner-spacing markers lie
+between nets that the ECO routed and nets that it held, because the router
+keeps corner spacing to regular wires only and the held wires are special
+while it runs. One fault entry's command read a file that only its build
+step makes. The three misses stand in `signoff/pending`, with their cause
+and the fix, which has not been through sign-off (`runs/r10_run_of_record.rst`).
+The figures below stay R09's, the run of record of release 1.1. RTL freeze
+is declared (commit `17a49e8`) and the outline is fixed.
 
 ## Targets and results
 
@@ -100,10 +99,14 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The items below are the project's own.
+`signoff/pending` holds R10's three misses. The other items below are the project's own.
 
-- R10 has not ended, so release 1.2 is neither built nor signed off, and no
-  figure of this page comes from the reworked flow yet.
+- R10 failed sign-off on the ECO's corner spacing (5 markers in `routing`,
+  1 in `drc`) and on one fault entry, so release 1.2 is not signed off. R10
+  otherwise gave setup +37.5 ps at SS, hold +10.4 ps at FF (the ECO's own
+  10 ps aim met), worst slew 0.276 ns, and 19 of 19 ECO nets with other
+  wires, exactly the ones it changed. Its figures are in its run record, not
+  in `runs/signoff.csv`.
 - R09's worst FF hold is +9.6 ps, 0.4 ps under the ECO's own 10 ps aim for
   flat timing at the chip (specification, section 9.1). The hold target is
   met. The reworked ECO gave +10.11 ps on R09's database by its own
