@@ -134,12 +134,23 @@ cells          46,472 synthesized, 56,284 placed, 7,822.4 um2
 power          55.50 mW at TT over the workload, 39.32 mW of it the SRAMs (estimate)
 =============  ==============================================================
 
-4. Fix
-======
+4. Fix, first try
+=================
 
-``flow/scripts/eco.tcl`` now checks the whole block with every net
-regular after the held-wire route, and routes the nets of each marker once
-more, with their saved guides, while the rest are held. It stops with an
-error if markers remain after three rounds. The fault entry damages
-``build/views/dpu.lef`` in place. Neither change has been through sign-off
-yet.
+The first try kept the held-wire route and added rounds to ``eco.tcl``.
+After the route, with every net regular again, ``drt::check_drc`` was run
+on the window of each routed net, and the nets of each marker between a
+routed net and another net were to be routed once more with their saved
+guides. Run on R10's routed database, the check in a fresh session on the
+ECO's result found the five markers of sign-off among its window markers,
+and only those five joined a routed net to another one. Inside the ECO's
+own session it found none::
+
+    eco.tcl: round 1: detailed route took 389 s
+    eco.tcl: check after round 1: 0 markers between routed and other nets
+
+The checker in the router's session works on the router's own copy of the
+design, in which the held nets are still special. The try was not kept.
+The next one checks the ECO's result in a session of its own and routes
+the marked nets in a further held-wire round. The fault entry damages
+``build/views/dpu.lef`` in place, which has not been through sign-off yet.

@@ -29,8 +29,10 @@ reworked hand-off views. It ended SIGNOFF FAIL: 26 checks passed, and
 between nets that the ECO routed and nets that it held, because the router
 keeps corner spacing to regular wires only and the held wires are special
 while it runs. One fault entry's command read a file that only its build
-step makes. The three misses stand in `signoff/pending`, with their cause
-and the fix, which has not been through sign-off (`runs/r10_run_of_record.rst`).
+step makes. The three misses stand in `signoff/pending` with their cause. The
+fault entry is corrected; a first try at the ECO's fix (a check inside the
+ECO's session) found none of the markers and was not kept, and the next
+try is named in the R10 run record (`runs/r10_run_of_record.rst`).
 The figures below stay R09's, the run of record of release 1.1. RTL freeze
 is declared (commit `17a49e8`) and the outline is fixed.
 
