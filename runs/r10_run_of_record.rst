@@ -134,7 +134,180 @@ cells          46,472 synthesized, 56,284 placed, 7,822.4 um2
 power          55.50 mW at TT over the workload, 39.32 mW of it the SRAMs (estimate)
 =============  ==============================================================
 
-4. Fix, first try
+4. Hand-off views
+=================
+
+``make view-report`` compared the models' margins with sign-off's own port
+slack (``timing/func/<corner>/sta.tsv``). The least of each interface is
+given below, in ps, and every port's difference lies within 0.05 ps::
+
+    view_report: PASS
+
+=============  ===========  ====  =====  ========  ===========  ========  ===========
+interface      clock        port  check  SS model  SS sign-off  FF model  FF sign-off
+=============  ===========  ====  =====  ========  ===========  ========  ===========
+operand load   ``clk``      in    setup  +305.1    +305.1       +439.7    +439.7
+operand load   ``clk``      in    hold   +42.8     +42.8        +13.4     +13.4
+operand load   ``clk``      out   setup  +323.0    +323.0       +441.8    +441.8
+operand load   ``clk``      out   hold   +217.3    +217.3       +114.1    +114.1
+operation      ``clk``      in    setup  +400.4    +400.4       +511.8    +511.8
+operation      ``clk``      in    hold   +56.8     +56.8        +19.9     +19.9
+operation      ``clk``      out   setup  +429.7    +429.7       +532.2    +532.2
+operation      ``clk``      out   hold   +161.2    +161.2       +83.2     +83.2
+result         ``clk``      in    setup  +37.5     +37.5        +261.6    +261.6
+result         ``clk``      in    hold   +68.8     +68.8        +31.3     +31.3
+result         ``clk``      out   setup  +342.2    +342.2       +433.0    +433.0
+result         ``clk``      out   hold   +88.1     +88.1        +43.4     +43.4
+register port  ``cfg_clk``  in    setup  +2803.1   +2803.1      +2882.1   +2882.1
+register port  ``cfg_clk``  in    hold   +42.4     +42.4        +15.9     +15.9
+register port  ``cfg_clk``  out   setup  +2826.5   +2826.5      +2898.9   +2898.9
+register port  ``cfg_clk``  out   hold   +90.0     +90.0        +43.0     +43.0
+scan chains    ``clk``      in    setup  +311.3    +311.3       +439.8    +439.8
+scan chains    ``clk``      in    hold   +52.6     +52.6        +35.7     +35.7
+scan chains    ``clk``      out   setup  +236.2    +236.2       +351.5    +351.5
+scan chains    ``clk``      out   hold   +104.1    +104.1       +54.5     +54.5
+scan chains    ``cfg_clk``  out   setup  +2747.7   +2747.7      +2842.2   +2842.2
+scan chains    ``cfg_clk``  out   hold   +174.2    +174.2       +102.7    +102.7
+=============  ===========  ====  =====  ========  ===========  ========  ===========
+
+``make views-sdc-check`` timed the hand-off constraints in plain ``sta``
+with the views, the kit's Liberty and the SRAM's only. Each figure equals
+sign-off's to the printed 0.001 ps, and every register was clocked and
+every endpoint checked in each of the four sessions.
+
+=====  ======  ============  ==============  ==========  ==============
+mode   corner  setup (ps)    sign-off (ps)   hold (ps)   sign-off (ps)
+=====  ======  ============  ==============  ==========  ==============
+func   SS      37.519        37.519          32.962      32.962
+func   FF      261.602       261.602         10.427      10.427
+shift  SS      6481.519      6481.519        32.962      32.962
+shift  FF      6705.604      6705.604        10.427      10.427
+=====  ======  ============  ==============  ==========  ==============
+
+``make lef-trial`` routed R10's abstract in a top level::
+
+    lef_trial: 1137 reserved M7 tracks, 12 crossed
+    [INFO DRT-0199]   Number of violations = 0.
+    lef_trial: 359 pin nets, 12 crossing nets, 4941.4 um of wire, 0 patches, 0 violations
+    lef_trial: pass, 371 nets routed to the abstract build/views/dpu.lef
+
+5. Own checks
+=============
+
+=======================  ================================================
+check                    R10
+=======================  ================================================
+eco-wires                19 nets with other wires, 19 changed by the ECO
+check-floorplan          all checks pass (placed database)
+vt-share-final           SLVT share 4.4% of 56,284 cells
+regfile-slack            setup +277.0 ps or more at SS, hold +19.0 ps or more at FF
+scan-sim and -final      16 chains, 8,459 cells, 128 bits each, on both netlists
+reset-x                  control outputs known 32 cycles after reset
+latency                  14 cycles, limit 19
+view-report              PASS
+views-sdc-check          PASS, eight figures equal sign-off's
+lef-trial                pass, 0 violations
+throughput               1.000 multiply-adds per lane and cycle
+=======================  ================================================
+
+6. Worst paths
+==============
+
+``make worst-paths`` on R10's final database, extracted, one corner per
+session, in ps. Paths through an SRAM rest on its typical-only view and
+are estimates. The worst setup path of each group at SS is given below.
+
+==================  ============  =======  =======================================================  ======================================================  =================  =================
+group               check         slack    start                                                    end                                                     start unit         end unit
+==================  ============  =======  =======================================================  ======================================================  =================  =================
+accumulate loop     setup         +351.2   ``u_dot_path.u_accumulator.acc_value[16]$_DFF_P_/QN``    ``u_dot_path.u_accumulator.acc_value[67]$_DFF_P_/D``    accumulator        accumulator
+regfile read        setup         +298.0   ``u_regfile.g_lane[0].addr_q[4]$_DFF_P_/QN``             ``u_regfile.g_lane[0].operand_q[23]$_DFF_P_/D``         register file      register file
+regfile bypass      setup         +346.3   ``u_load_unit.copy_valid$_DFF_PN0_/QN``                  ``u_regfile.g_lane[0].operand_q[23]$_DFF_P_/D``         load unit          register file
+SRAM read u_pbank0  setup         +708.7   ``u_dot_path.u_psum_store.u_pbank0.u_macro/rd_out[87]``  ``u_dot_path.u_psum_store.restore_data[87]$_DFF_P_/D``  SRAM u_pbank0      psum store
+SRAM read u_pbank1  setup         +776.3   ``u_dot_path.u_psum_store.u_pbank1.u_macro/rd_out[87]``  ``u_dot_path.u_psum_store.restore_data[87]$_DFF_P_/D``  SRAM u_pbank1      psum store
+SRAM read u_obank0  setup         +549.3   ``u_operand_banks.u_obank0.u_macro/rd_out[55]``          ``u_operand_banks.opa[55]$_DFF_P_/D``                   SRAM u_obank0      operand A mux
+SRAM read u_obank1  setup         +556.9   ``u_operand_banks.u_obank1.u_macro/rd_out[29]``          ``u_operand_banks.opa[29]$_DFF_P_/D``                   SRAM u_obank1      operand A mux
+SRAM read u_obank2  setup         +624.4   ``u_operand_banks.u_obank2.u_macro/rd_out[81]``          ``u_operand_banks.opa[81]$_DFF_P_/D``                   SRAM u_obank2      operand A mux
+SRAM read u_obank3  setup         +560.2   ``u_operand_banks.u_obank3.u_macro/rd_out[32]``          ``u_operand_banks.opa[32]$_DFF_P_/D``                   SRAM u_obank3      operand A mux
+operand load in     setup         +305.1   ``ld_data[94]``                                          ``u_load_unit.wr_data[94]$_DFF_P_/D``                   operand load port  load unit
+operand load out    output setup  +323.0   ``u_load_unit.ld_ready$_DFF_PN0_/QN``                    ``ld_ready``                                            load unit          operand load port
+operation in        setup         +400.4   ``op_data[48]``                                          ``u_op_queue.in_data[48]$_DFF_P_/D``                    operation port     op queue
+operation out       output setup  +429.7   ``u_op_queue.op_ready$_DFF_PN0_/QN``                     ``op_ready``                                            op queue           operation port
+result in           setup         +37.5    ``res_ready``                                            ``u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA``       result port        result queue
+result out          output setup  +342.2   ``u_result_queue.res_valid$_DFF_PN0_/QN``                ``res_valid``                                           result queue       result port
+register port in    setup         +2803.1  ``cfg_wdata[22]``                                        ``u_cfg_bridge.wdata[22]$_DFF_P_/D``                    register port      register bridge
+register port out   output setup  +2826.5  ``u_cfg_bridge.cfg_rdata[18]$_DFF_PN0_/QN``              ``cfg_rdata[18]``                                       register bridge    register port
+scan in             setup         +311.3   ``scan_in[5]``                                           ``u_load_unit.g_vec[2].group_q[52]$_DFF_P_/SI``         scan port          load unit
+scan out            output setup  +236.2   ``u_op_queue.copy_group[0]$_DFF_PN0_/QN``                ``scan_out[7]``                                         op queue           scan port
+clock-gate enables  setup         +37.5    ``res_ready``                                            ``u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA``       result port        result queue
+==================  ============  =======  =======================================================  ======================================================  =================  =================
+
+The ten worst setup paths at SS are given below.
+
+====  =====  =====  =============================================================  =========================================================  =============  ===================
+rank  check  slack  start                                                          end                                                        start unit     end unit
+====  =====  =====  =============================================================  =========================================================  =============  ===================
+1     setup  +37.5  ``res_ready``                                                  ``u_result_queue.g_fifo[3].u_cg_entry.u_icg/ENA``          result port    result queue
+2     setup  +59.9  ``res_ready``                                                  ``u_result_queue.g_fifo[1].u_cg_entry.u_icg/ENA``          result port    result queue
+3     setup  +62.6  ``res_ready``                                                  ``u_result_queue.g_fifo[2].u_cg_entry.u_icg/ENA``          result port    result queue
+4     setup  +63.0  ``res_ready``                                                  ``u_result_queue.g_fifo[0].u_cg_entry.u_icg/ENA``          result port    result queue
+5     setup  +64.5  ``res_ready``                                                  ``u_result_queue.g_fifo[5].u_cg_entry.u_icg/ENA``          result port    result queue
+6     setup  +67.0  ``res_ready``                                                  ``u_result_queue.g_fifo[4].u_cg_entry.u_icg/ENA``          result port    result queue
+7     setup  +79.3  ``u_op_queue.sq_rd_ptr[1]$_DFF_PN0_/QN``                       ``u_op_queue.n_fields[17]$_DFF_PN0_/D``                    op queue       op queue
+8     setup  +85.8  ``u_regfile.g_lane[0].operand_q[25]$_DFF_P_/QN``               ``u_dot_path.u_exp_predict.required_s3[3]$_DFF_P_/D``      register file  exponent look-ahead
+9     setup  +86.1  ``u_dot_path.g_lane[0].u_mul_lane.lane_finite_s3$_DFF_P_/QN``  ``u_dot_path.u_error_bound.exp_max_pipe[2][2]$_DFF_P_/D``  lane 0         error bound
+10    setup  +87.5  ``u_dot_path.g_lane[0].u_mul_lane.lane_finite_s3$_DFF_P_/QN``  ``u_dot_path.u_error_bound.exp_max_pipe[2][4]$_DFF_P_/D``  lane 0         error bound
+====  =====  =====  =============================================================  =========================================================  =============  ===================
+
+The worst hold path of each group at FF is given below.
+
+==================  ===========  ======  ==========================================================  ======================================================  =================  =================
+group               check        slack   start                                                       end                                                     start unit         end unit
+==================  ===========  ======  ==========================================================  ======================================================  =================  =================
+accumulate loop     hold         +13.2   ``u_dot_path.u_accumulator.acc_value[5]$_DFF_P_/QN``        ``u_dot_path.u_accumulator.acc_value[8]$_DFF_P_/SI``    accumulator        accumulator
+regfile read        hold         +17.9   ``u_regfile.entries[308]$_DFFE_PP_/QN``                     ``u_regfile.g_lane[2].operand_q[20]$_DFF_P_/D``         register file      register file
+regfile bypass      hold         +19.0   ``u_load_unit.copy_data[87]$_DFF_P_/QN``                    ``u_regfile.g_lane[2].operand_q[23]$_DFF_P_/D``         load unit          register file
+SRAM read u_pbank0  hold         +203.6  ``u_dot_path.u_psum_store.u_pbank0.u_macro/rd_out[41]``     ``u_dot_path.u_psum_store.restore_data[41]$_DFF_P_/D``  SRAM u_pbank0      psum store
+SRAM read u_pbank1  hold         +161.6  ``u_dot_path.u_psum_store.u_pbank1.u_macro/rd_out[41]``     ``u_dot_path.u_psum_store.restore_data[41]$_DFF_P_/D``  SRAM u_pbank1      psum store
+SRAM read u_obank0  hold         +245.3  ``u_operand_banks.u_obank0.u_macro/rd_out[78]``             ``u_operand_banks.opa[78]$_DFF_P_/D``                   SRAM u_obank0      operand A mux
+SRAM read u_obank1  hold         +236.3  ``u_operand_banks.u_obank1.u_macro/rd_out[78]``             ``u_operand_banks.opa[78]$_DFF_P_/D``                   SRAM u_obank1      operand A mux
+SRAM read u_obank2  hold         +174.0  ``u_operand_banks.u_obank2.u_macro/rd_out[105]``            ``u_operand_banks.opa[105]$_DFF_P_/D``                  SRAM u_obank2      operand A mux
+SRAM read u_obank3  hold         +160.7  ``u_operand_banks.u_obank3.u_macro/rd_out[105]``            ``u_operand_banks.opa[105]$_DFF_P_/D``                  SRAM u_obank3      operand A mux
+operand load in     hold         +13.4   ``ld_valid``                                                ``u_load_unit.in_valid$_DFF_PN0_/D``                    operand load port  load unit
+operand load out    output hold  +114.1  ``u_load_unit.ld_ready$_DFF_PN0_/QN``                       ``ld_ready``                                            load unit          operand load port
+operation in        hold         +19.9   ``op_valid``                                                ``u_op_queue.in_valid$_DFF_PN0_/D``                     operation port     op queue
+operation out       output hold  +83.2   ``u_op_queue.op_ready$_DFF_PN0_/QN``                        ``op_ready``                                            op queue           operation port
+result in           hold         +31.3   ``res_ready``                                               ``u_result_queue.res_valid$_DFF_PN0_/D``                result port        result queue
+result out          output hold  +43.4   ``u_result_queue.res_data[35]$_DFF_P_/QN``                  ``res_data[35]``                                        result queue       result port
+register port in    hold         +15.9   ``cfg_req``                                                 ``u_cfg_bridge.req_pin$_DFF_PN0_/D``                    register port      register bridge
+register port out   output hold  +43.0   ``u_cfg_bridge.cfg_rdata[30]$_DFF_PN0_/QN``                 ``cfg_rdata[30]``                                       register bridge    register port
+scan in             hold         +35.7   ``scan_in[4]``                                              ``u_load_unit.g_vec[3].group_q[20]$_DFF_P_/SI``         scan port          load unit
+scan out            output hold  +54.5   ``u_dot_path.g_lane[1].u_mul_lane.sig_a_s3[4]$_DFF_P_/QN``  ``scan_out[2]``                                         lane 1             scan port
+clock-gate enables  hold         +52.5   ``u_op_queue.lq_wr_ptr[1]$_DFF_PN0_/QN``                    ``u_op_queue.g_lq[3].u_cg_entry.u_icg/ENA``             op queue           op queue
+==================  ===========  ======  ==========================================================  ======================================================  =================  =================
+
+The ten worst hold paths at FF are given below.
+
+====  =====  =====  ==================================================================  ==================================================================  =====================  =============
+rank  check  slack  start                                                               end                                                                 start unit             end unit
+====  =====  =====  ==================================================================  ==================================================================  =====================  =============
+1     hold   +10.4  ``u_dot_path.u_error_bound.count_pipe[2][4]$_DFF_P_/QN``            ``u_dot_path.u_error_bound.count_pipe[3][1]$_DFF_P_/D``             error bound            error bound
+2     hold   +10.6  ``u_dot_path.u_error_bound.exp_max_pipe[2][11]$_DFF_P_/QN``         ``u_dot_path.u_error_bound.exp_max_pipe[3][2]$_DFF_P_/D``           error bound            error bound
+3     hold   +10.9  ``u_dot_path.u_error_bound.count_pipe[3][2]$_DFF_P_/QN``            ``u_dot_path.u_error_bound.count_pipe[3][5]$_DFF_P_/D``             error bound            error bound
+4     hold   +11.3  ``u_operand_banks.we_q[2]$_DFF_PN0_/QN``                            ``u_operand_banks.u_obank2.u_macro/we_in``                          SRAM channel, operand  SRAM u_obank2
+5     hold   +11.3  ``u_dot_path.u_error_bound.exp_max_pipe[2][9]$_DFF_P_/QN``          ``u_dot_path.u_error_bound.exp_max_pipe[3][0]$_DFF_P_/D``           error bound            error bound
+6     hold   +11.3  ``u_operand_banks.opa[106]$_DFF_P_/QN``                             ``u_load_unit.copy_data[56]$_DFF_P_/SI``                            operand A mux          load unit
+7     hold   +11.7  ``u_dot_path.u_error_bound.exp_max_pipe[2][16]$_DFF_P_/QN``         ``u_dot_path.u_error_bound.exp_max_pipe[3][7]$_DFF_P_/D``           error bound            error bound
+8     hold   +12.1  ``u_op_queue.g_sq[3].entry_q[20]$_DFF_P_/QN``                       ``u_op_queue.g_sq[2].entry_q[25]$_DFF_P_/SI``                       op queue               op queue
+9     hold   +12.3  ``u_dot_path.g_lane[0].u_mul_lane.prod_shifted[60]$_SDFF_PN0_/QN``  ``u_dot_path.g_lane[0].u_mul_lane.prod_shifted[55]$_SDFF_PN0_/SI``  lane 0                 lane 0
+10    hold   +12.5  ``u_op_queue.b_row$_DFF_PN0_/QN``                                   ``u_operand_banks.valid_s0$_DFF_PN0_/D``                            op queue               operand A mux
+====  =====  =====  ==================================================================  ==================================================================  =====================  =============
+
+The hold figures at SS, the port delays and the clock arrivals are in
+``build/reports/worst_paths.txt``, which is not committed.
+
+7. Fix, first try
+
 =================
 
 The first try kept the held-wire route and added rounds to ``eco.tcl``.
