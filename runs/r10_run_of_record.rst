@@ -34,11 +34,12 @@ ECO with extractions        9.7 min   detailed route 3.7 min on 14 threads
 final report and GDS        5.9 min
 views                       8.8 min   two model sessions, four constraint sessions
 ECO wire check, sign-off    39 min    ``signoff run``, 8 jobs
-own checks and reports      (below)
+own checks and reports      31 min    every own check passed
 ==========================  ========  ==========================================
 
-From the empty folder to the views took 2 h 45 min, and sign-off followed
-in 39 min.
+From the empty folder to the views took 2 h 45 min, and the whole
+``make signoff`` 3 h 54 min. It exited with an error because the sign-off
+run failed.
 
 2. Margin before routing and the ECO
 ====================================

@@ -165,10 +165,10 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 1,342 s on a fresh machine at commit `b3ce106` |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 754 s on a fresh clone with an empty HOME at commit `e48d51c` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views (about five and a half hours in R08, three and a half of them detailed routing on 14 threads; from the ECO on, with sign-off, own checks and reports, 2 h 50 min in R09), runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 3 h 54 min in R10 (1 h 45 min of it detailed routing on 14 threads, 10 min the ECO, 39 min sign-off, 31 min own checks and reports) |
 | `make eco-wires`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
