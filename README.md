@@ -109,10 +109,13 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
   10 ps aim met), worst slew 0.276 ns, and 19 of 19 ECO nets with other
   wires, exactly the ones it changed. Its figures are in its run record, not
   in `runs/signoff.csv`.
-- R09's worst FF hold is +9.6 ps, 0.4 ps under the ECO's own 10 ps aim for
-  flat timing at the chip (specification, section 9.1). The hold target is
-  met. The reworked ECO gave +10.11 ps on R09's database by its own
-  extraction, which sign-off did not judge.
+- Release 1.1 (R09) has a worst FF hold of +9.6 ps, 0.4 ps under the ECO's
+  own 10 ps aim for flat timing at the chip (specification, section 9.1).
+  The hold target is met. R10 meets the aim with +10.4 ps.
+- `view_report.py` compares the models with the ports that sign-off's
+  per-endpoint path list names, which leaves out inputs whose worst path
+  ends at a register that a worse path also reaches (34 of the 65 timed
+  operation inputs and 14 of the 15 timed scan inputs are compared).
 - The ECO's detailed route still visits every routing window of the die in
   its first two passes, about 4 minutes each on 8 threads, although only the
   changed nets are routed (`runs/r10_eco_probe.rst`).
