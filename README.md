@@ -112,10 +112,11 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 - Release 1.1 (R09) has a worst FF hold of +9.6 ps, 0.4 ps under the ECO's
   own 10 ps aim for flat timing at the chip (specification, section 9.1).
   The hold target is met. R10 meets the aim with +10.4 ps.
-- `view_report.py` compares the models with the ports that sign-off's
-  per-endpoint path list names, which leaves out inputs whose worst path
-  ends at a register that a worse path also reaches (34 of the 65 timed
-  operation inputs and 14 of the 15 timed scan inputs are compared).
+- `view_report.py` takes sign-off's port figures from its list of the
+  worst path to each endpoint. In R10 every port with an arc was found
+  there (34 operation inputs, the other 31 bits being unread, and 14 scan
+  inputs on `clk`, the 15th having no timed path), but an input whose
+  paths all end where a worse path ends would be missing from it.
 - The ECO's detailed route still visits every routing window of the die in
   its first two passes, about 4 minutes each on 8 threads, although only the
   changed nets are routed (`runs/r10_eco_probe.rst`).
