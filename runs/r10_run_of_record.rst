@@ -307,8 +307,26 @@ rank  check  slack  start                                                       
 The hold figures at SS, the port delays and the clock arrivals are in
 ``build/reports/worst_paths.txt``, which is not committed.
 
-7. Fix, first try
+7. Release run
+==============
 
+``signoff run signoff/dpu.toml --release --out <own folder> -j 8`` ran on
+R10's database at commit ``6775dab``, with R10's uncommitted
+``runs/signoff.csv`` in the clone. It took 36 minutes and ended::
+
+    FAIL  routing      5 of 7 items passed, 1149 s
+    FAIL  drc          3 of 4 items passed, 1580 s
+    FAIL  faults       13 of 14 items passed, 512 s
+            fail pending/*: nothing fails under the pending row dpu:faults: remove the row
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL dpu (not signed off): 27 passed; failed: routing, drc, faults; not applicable: frozen, antenna, rebuilt, levels
+
+All 13 own-check faults were caught, the corrected ``reserved_track_closed``
+and the five that are planted only at a release among them. The pending
+row for the fault entry was then removed. ``routing`` and ``drc`` failed
+as in section 3.
+
+8. Fix, first try
 =================
 
 The first try kept the held-wire route and added rounds to ``eco.tcl``.
@@ -326,5 +344,4 @@ own session it found none::
 The checker in the router's session works on the router's own copy of the
 design, in which the held nets are still special. The try was not kept.
 The next one checks the ECO's result in a session of its own and routes
-the marked nets in a further held-wire round. The fault entry damages
-``build/views/dpu.lef`` in place, which has not been through sign-off yet.
+the marked nets in a further held-wire round. 

@@ -29,10 +29,14 @@ reworked hand-off views. It ended SIGNOFF FAIL: 26 checks passed, and
 between nets that the ECO routed and nets that it held, because the router
 keeps corner spacing to regular wires only and the held wires are special
 while it runs. One fault entry's command read a file that only its build
-step makes. The three misses stand in `signoff/pending` with their cause. The
-fault entry is corrected; a first try at the ECO's fix (a check inside the
-ECO's session) found none of the markers and was not kept, and the next
-try is named in the R10 run record (`runs/r10_run_of_record.rst`).
+step makes. The fault entry is corrected: `signoff run --release` on R10's
+database at commit `6775dab` caught all 13 own-check faults and matched
+all 16 recorded figures, and failed on `routing` and `drc` alone, besides
+the pending row of the corrected fault, which was then removed. The two
+ECO misses stand in `signoff/pending` with their cause. A first try at the
+ECO's fix (a check inside the ECO's session) found none of the markers and
+was not kept, and the next try is named in the R10 run record
+(`runs/r10_run_of_record.rst`).
 The figures below stay R09's, the run of record of release 1.1. RTL freeze
 is declared (commit `17a49e8`) and the outline is fixed.
 
@@ -101,10 +105,10 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 ## Open items
 
-`signoff/pending` holds R10's three misses. The other items below are the project's own.
+`signoff/pending` holds R10's two ECO misses. The other items below are the project's own.
 
 - R10 failed sign-off on the ECO's corner spacing (5 markers in `routing`,
-  1 in `drc`) and on one fault entry, so release 1.2 is not signed off. R10
+  1 in `drc`), so release 1.2 is not signed off and has no tag. R10
   otherwise gave setup +37.5 ps at SS, hold +10.4 ps at FF (the ECO's own
   10 ps aim met), worst slew 0.276 ns, and 19 of 19 ECO nets with other
   wires, exactly the ones it changed. Its figures are in its run record, not
