@@ -114,7 +114,8 @@ ECO's result finds the markers (the two tried: ``Corner Spacing`` between
 ``_23749_`` and ``_24517_``, and between ``_03416_`` and ``net4019``). The
 fault entry ``reserved_track_closed`` ran its command on a LEF that only
 its build step writes, so the command could not pass without the fault.
-The three misses stand in ``signoff/pending``.
+The three misses were put in ``signoff/pending``. The fault entry's row was
+removed after the release run (section 7).
 
 The other checks passed. Their figures are given below.
 
