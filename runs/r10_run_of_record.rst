@@ -344,5 +344,29 @@ own session it found none::
 
 The checker in the router's session works on the router's own copy of the
 design, in which the held nets are still special. The try was not kept.
-The next one checks the ECO's result in a session of its own and routes
-the marked nets in a further held-wire round. 
+
+9. Fix, second try
+==================
+
+The second try checked the ECO's result in a session of its own, with the
+same windows, and routed the marked nets in a further held-wire round, in
+a session of its own as well. A marked net that had been held took its
+guides from ``5_3_fillcell.odb``. It ran as a probe on a copy of R10's
+results, outside the flow. The check found exactly sign-off's five
+markers::
+
+    eco_check.tcl: 19 routed nets checked, 5 markers between them and other nets, 9 nets to route again
+
+The nine nets were routed again with every other net held (0 violations
+after three passes, 159 s on 14 threads), and the five markers were gone.
+The next check, however, found five new ones, each between a net of the
+second round and another held net::
+
+    eco_check.tcl: Corner Spacing bbox = (72.8820, 45.9790) - (72.9000, 45.9790) on Layer M3: net4915 net4708
+    eco_check.tcl: 24 routed nets checked, 5 markers between them and other nets, 7 nets to route again
+
+Each round meets the same blind spot of the router, so rounds alone are
+not known to converge, and the try was not put in the flow. A third try
+would keep the router off the held wires' corners, for example by
+widening each held special shape by the corner spacing while the changed
+nets are routed, and judge it with the same check. 

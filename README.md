@@ -33,9 +33,10 @@ step makes. The fault entry is corrected: `signoff run --release` on R10's
 database at commit `6775dab` caught all 13 own-check faults and matched
 all 16 recorded figures, and failed on `routing` and `drc` alone, besides
 the pending row of the corrected fault, which was then removed. The two
-ECO misses stand in `signoff/pending` with their cause. A first try at the
-ECO's fix (a check inside the ECO's session) found none of the markers and
-was not kept, and the next try is named in the R10 run record
+ECO misses stand in `signoff/pending` with their cause. Two tries at the ECO's fix were
+probed on R10's database and not kept. A check inside the ECO's session
+found none of the markers, and a further held-wire round cleared the five
+but made five new ones. A third try is named in the R10 run record
 (`runs/r10_run_of_record.rst`).
 The figures below stay R09's, the run of record of release 1.1. RTL freeze
 is declared (commit `17a49e8`) and the outline is fixed.
