@@ -13,6 +13,10 @@ THREADS  := 8
 # Detailed routing runs alone and takes most of the flow's time, so it gets
 # all but one of the machine's 15 cores. Its result depends on the count.
 ROUTE_THREADS := 14
+# Rounds of the ECO's spacing repair, and how far each keep-out reaches past
+# its marker (um)
+ECO_SPACING_ROUNDS := 5
+ECO_KEEPOUT_GROW := 0.005
 ORFS_DIR := $(CURDIR)/build/orfs
 RESULTS  := $(ORFS_DIR)/results/asap7/dpu/base
 LOGS     := $(ORFS_DIR)/logs/asap7/dpu/base
@@ -32,7 +36,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
         model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
-        ci-layout ci-function eco-wires signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
+        ci-layout ci-function eco-wires eco-spacing signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
 
@@ -70,7 +74,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 	$(call content_sum,$(STAMPS)/cts.sum,$(HOOKS)/global_route_pre.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
-	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl $(HOOKS)/eco_extract.tcl flow/margins.mk)
+	$(call content_sum,$(STAMPS)/route.sum,$(HOOKS)/eco.tcl $(HOOKS)/eco_hold.tcl $(HOOKS)/eco_reroute.tcl $(HOOKS)/eco_extract.tcl scripts/eco_spacing.tcl flow/margins.mk)
 
 $(STAMPS)/final.sum: $(STAMPS)/eco.done FORCE
 	$(call content_sum,$(STAMPS)/eco.sum,)
@@ -116,6 +120,26 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	DPU_ECO_DB=5_3_fillcell.odb DPU_ECO_SPEF=$(RESULTS)/5_4_eco_pre.spef DPU_ECO_STAGE=before \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(RESULTS)/5_4_eco_markers_*.txt $(RESULTS)/5_4_eco_neighbours.txt
+	touch $(RESULTS)/5_4_eco_neighbours.txt
+	@round=0; keepouts=; \
+	while :; do \
+	    markers=$(RESULTS)/5_4_eco_markers_$$round.txt; \
+	    DPU_DB=$(RESULTS)/5_route.odb DPU_ECO_NETS=$(RESULTS)/5_4_eco_nets.txt \
+	        DPU_MARKERS_OUT=$$markers DPU_WINDOWS_DIR=$(LOGS)/5_4_eco_windows_$$round \
+	        $(OPENROAD) -log $(LOGS)/5_4_eco_spacing_$$round.log scripts/eco_spacing.tcl >/dev/null && break; \
+	    if [ ! -s $$markers ]; then echo "eco: eco_spacing.tcl failed without markers, see $(LOGS)/5_4_eco_spacing_$$round.log"; exit 1; fi; \
+	    grep "eco_spacing.tcl" $(LOGS)/5_4_eco_spacing_$$round.log; \
+	    round=$$((round + 1)); \
+	    if [ $$round -gt $(ECO_SPACING_ROUNDS) ]; then \
+	        echo "eco: $$(wc -l < $$markers) markers remain after $(ECO_SPACING_ROUNDS) rounds of the spacing repair"; break; \
+	    fi; \
+	    keepouts="$$keepouts $$markers"; \
+	    DPU_ECO_MARKERS=$$markers DPU_ECO_KEEPOUTS="$$keepouts" DPU_ECO_KEEPOUT_GROW=$(ECO_KEEPOUT_GROW) DPU_ECO_ROUND=$$round \
+	        $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_reroute.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_reroute_$$round || exit 1; \
+	done; \
+	grep "eco_spacing.tcl" $(LOGS)/5_4_eco_spacing_$$round.log
 	DPU_ECO_DB=5_route.odb DPU_ECO_SPEF=$(RESULTS)/5_4_eco_after.spef DPU_ECO_STAGE=after \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	touch $@
@@ -130,7 +154,18 @@ eco-wires: $(STAMPS)/eco.done
 	DPU_DB=$(RESULTS)/5_route.odb DPU_WIRES_OUT=$(ECO_WIRES)/eco.txt \
 	    $(OPENROAD) -log $(ECO_WIRES)/eco.log scripts/wire_signatures.tcl
 	python3 scripts/eco_wire_diff.py --before $(ECO_WIRES)/routed.txt --after $(ECO_WIRES)/eco.txt \
-	    --changed $(RESULTS)/5_4_eco_nets.txt | tee $(ECO_WIRES)/eco_wire_diff.txt
+	    --changed $(RESULTS)/5_4_eco_nets.txt --neighbours $(RESULTS)/5_4_eco_neighbours.txt \
+	    | tee $(ECO_WIRES)/eco_wire_diff.txt
+
+# The router's own rule check, in a session of its own, round each net that
+# the ECO routed: it fails on any marker between such a net and another one.
+ECO_SPACING := $(CHECKS)/eco_spacing
+
+eco-spacing: $(STAMPS)/eco.done
+	mkdir -p $(ECO_SPACING)
+	DPU_DB=$(RESULTS)/5_route.odb DPU_ECO_NETS=$(RESULTS)/5_4_eco_nets.txt \
+	    DPU_MARKERS_OUT=$(ECO_SPACING)/markers.txt DPU_WINDOWS_DIR=$(ECO_SPACING)/windows \
+	    $(OPENROAD) -log $(ECO_SPACING)/eco_spacing.log scripts/eco_spacing.tcl
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-finish
@@ -311,6 +346,7 @@ SIGNOFF_ARGS :=
 signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
+	$(MAKE) --no-print-directory eco-spacing || status=1; \
 	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
 	$(MAKE) --no-print-directory regfile-slack || status=1; \

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="wire digests of the routed database")
 parser.add_argument("--after", required=True, help="wire digests of the ECO's result")
 parser.add_argument("--changed", required=True, help="nets that the ECO routed again")
+parser.add_argument("--neighbours", help="of those, nets whose pins did not change, routed again by the spacing repair")
 args = parser.parse_args()
 
 
@@ -38,7 +39,16 @@ unlisted = sorted(differ - changed)
 unchanged = sorted(changed - differ)
 
 print(f"eco_wire_diff.py: {len(before)} signal nets before, {len(after)} after")
-print(f"eco_wire_diff.py: {len(differ)} nets have other wires, {len(changed)} nets were changed by the ECO")
+neighbours = set()
+if args.neighbours:
+    with open(args.neighbours) as handle:
+        neighbours = {line.strip() for line in handle if line.strip()}
+    if neighbours - changed:
+        sys.exit(f"eco_wire_diff.py: FAIL {args.neighbours} lists nets that {args.changed} does not")
+print(f"eco_wire_diff.py: {len(differ)} nets have other wires, {len(changed)} nets were changed by the ECO "
+      f"({len(changed) - len(neighbours)} whose pins changed, {len(neighbours)} neighbours routed again for spacing)")
+for name in sorted(neighbours):
+    print(f"  routed again for spacing, pins unchanged: {name}")
 for name in unlisted[:20]:
     print(f"  wires differ, not changed by the ECO: {name}")
 # A net that the ECO routed again can come out with the same wires

@@ -206,59 +206,16 @@ close $listing
 # The incremental global route removes the wires of every net that the repair
 # touched, and the detailed router rips up and reroutes every regular net in
 # its first pass, whatever its wires. Each other routed net therefore has its
-# wire detached before the global route and attached again after the detailed
-# one. For the detailed route it is made special, with its shapes copied into
-# special wires that the router keeps as they are. Its guides are dropped,
-# since the router stops on a special net's guide (DRT-0218), and no later
-# stage reads them. Its cell pins are disconnected while it is special,
-# because pin access finds no preferred access point on a special net's pins
-# (DRT-0300) and writing access points then crashes.
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $wire detach
-    lappend held [list $net $wire]
-}
+# wire detached before the global route, is held as blockages for the
+# detailed route (eco_hold.tcl) and gets its wire back after it.
+source $::env(DPU_HOOKS)/eco_hold.tcl
+set held [eco_detach $block $changed_nets]
 
 # The other nets' detailed wires fill many routing cells, so the incremental
 # global route reports congestion where the detailed router still finds room.
 global_route -end_incremental -allow_congestion
 
-set special {}
-foreach entry $held {
-    lassign $entry net wire
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [odb::dbWirePathShape_shape_get $piece]
-            if {![$shape isVia]} {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                continue
-            }
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            odb::dbSBox_create $swire $via $x $y NONE
-        }
-    }
-    $net clearGuides
-    set terms [$net getITerms]
-    foreach term $terms {
-        $term disconnect
-    }
-    $net setSpecial
-    lappend special [list $net $wire $swire $terms]
-}
-puts "eco.tcl: [llength $held] routed nets held"
+set entries [eco_hold $block $held]
 
 # The same router settings as the flow's detailed route
 set route_args {}
@@ -269,15 +226,7 @@ set route_start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 puts "eco.tcl: detailed route of the changed nets took [expr {[clock seconds] - $route_start}] s"
 
-foreach entry $special {
-    lassign $entry net wire swire terms
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    foreach term $terms {
-        $term connect $net
-    }
-    $wire attach $net
-}
+eco_release $entries
 
 filler_placement $::env(FILL_CELLS)
 global_connect
