@@ -134,10 +134,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	    if [ $$round -gt $(ECO_SPACING_ROUNDS) ]; then \
 	        echo "eco: $$(wc -l < $$markers) markers remain after $(ECO_SPACING_ROUNDS) rounds of the spacing repair"; break; \
 	    fi; \
-	    keepouts="$$keepouts $$markers"; \
 	    DPU_ECO_MARKERS=$$markers DPU_ECO_KEEPOUTS="$$keepouts" DPU_ECO_KEEPOUT_GROW=$(ECO_KEEPOUT_GROW) DPU_ECO_ROUND=$$round \
 	        $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/$(HOOKS)/eco_reroute.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco_reroute_$$round || exit 1; \
+	    keepouts=$$markers; \
 	done; \
 	grep "eco_spacing.tcl" $(LOGS)/5_4_eco_spacing_$$round.log
 	DPU_ECO_DB=5_route.odb DPU_ECO_SPEF=$(RESULTS)/5_4_eco_after.spef DPU_ECO_STAGE=after \

@@ -4,16 +4,18 @@
 # routed again, every other wire held
 # ------------------------------------------------------------------------------
 #
-# The router does not see every spacing rule against held wires: the router
-# reported 0 violations, and eco_spacing.tcl, in a session of its own, still
-# finds markers at pin accesses next to a held net's via. Each round routes
-# again the nets of the last check's markers, with a keep-out on the marker's
-# layer over each marker found so far (its box grown by DPU_ECO_KEEPOUT_GROW
-# um), so that the router does not take the same spot again. The first round
-# routes only the ECO's own nets of each marker. From the second round, the
-# other net of a marker is routed as well, since the first round showed that
-# some of those spots leave the ECO's net no other access. Such a net is added
-# to 5_4_eco_nets.txt, and eco_wire_diff.py counts it with the changed nets;
+# The router does not see every spacing rule against held wires: it reported
+# 0 violations, and eco_spacing.tcl, in a session of its own, still finds
+# markers, each at a pin access next to a held net's via. Each round routes
+# again both nets of each marker of the last check, with every other wire
+# held, so that the router finds the two accesses together, as the flow's
+# full route did. Routing only the ECO's net moved it one track and left the
+# same marker, and a keep-out over the spot then left the router no access
+# (R10 run record, section 10). A marker that a round leaves where the round
+# before left it gets a keep-out on its layer (its box grown by
+# DPU_ECO_KEEPOUT_GROW um), since the same nets would be routed the same way
+# again. A net routed again whose pins the ECO did not change is added to
+# 5_4_eco_nets.txt, and eco_wire_diff.py counts it with the changed nets;
 # 5_4_eco_neighbours.txt lists such nets alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -61,7 +63,6 @@ foreach marker [read_markers $::env(DPU_ECO_MARKERS)] {
     lassign $marker kind layer box nets
     foreach name $nets {
         set own [dict exists $eco_nets $name]
-        if {!$own && $round < 2} continue
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} {
             error "eco_reroute.tcl: $name is not a signal net"
@@ -76,16 +77,22 @@ if {![dict size $routed]} {
     error "eco_reroute.tcl: round $round: no net to route"
 }
 
-set keepouts {}
-set grow [expr {$::env(DPU_ECO_KEEPOUT_GROW) * $unit}]
+# DPU_ECO_KEEPOUTS names the markers of the round before, if any.
+set before [dict create]
 foreach file $::env(DPU_ECO_KEEPOUTS) {
     foreach marker [read_markers $file] {
-        lassign $marker kind layer box nets
-        lassign $box x0 y0 x1 y1
-        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [expr {round($x0 * $unit - $grow)}] [expr {round($y0 * $unit - $grow)}] \
-            [expr {round($x1 * $unit + $grow)}] [expr {round($y1 * $unit + $grow)}]]
+        dict set before $marker 1
     }
+}
+set keepouts {}
+set grow [expr {$::env(DPU_ECO_KEEPOUT_GROW) * $unit}]
+foreach marker [read_markers $::env(DPU_ECO_MARKERS)] {
+    if {![dict exists $before $marker]} continue
+    lassign $marker kind layer box nets
+    lassign $box x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($x0 * $unit - $grow)}] [expr {round($y0 * $unit - $grow)}] \
+        [expr {round($x1 * $unit + $grow)}] [expr {round($y1 * $unit + $grow)}]]
 }
 
 # A net to route keeps its guides (the ECO's global route wrote them), or
