@@ -177,6 +177,14 @@ command = "python3 scripts/eco_wire_diff.py --before build/checks/eco_wires/rout
 says    = "nets differ that the ECO did not change"
 needs   = ["build/checks/eco_wires/routed.txt", "build/checks/eco_wires/eco.txt", "build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt"]
 
+# eco-spacing
+[[fault]]
+name    = "corner_next_to_eco_net"
+build   = "bash -c 'DPU_DB=build/orfs/results/asap7/dpu/base/5_route.odb DPU_ECO_NETS=build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt openroad -exit -no_init -threads 2 tests/faults/corner_next_to_eco_net.tcl'"
+command = "bash -c 'mkdir -p build/checks/eco_spacing && DPU_DB=build/orfs/results/asap7/dpu/base/5_route.odb DPU_ECO_NETS=build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt DPU_MARKERS_OUT=build/checks/eco_spacing/fault_markers.txt DPU_WINDOWS_DIR=build/checks/eco_spacing/fault_windows openroad -exit -no_init -threads 8 scripts/eco_spacing.tcl'"
+says    = "eco_spacing.tcl: FAIL"
+needs   = ["build/orfs/results/asap7/dpu/base/5_route.odb", "build/orfs/results/asap7/dpu/base/5_4_eco_nets.txt"]
+
 # view-report
 [[fault]]
 name    = "hold_model_optimistic"
