@@ -603,6 +603,16 @@ estimate's error of up to 16% stays under the limit and the ECO finds few
 pins or none to repair. The ECO keeps its margin for what routing still
 moves.
 
+The ECO routes only the nets whose pins changed and holds every other
+net's wires as obstructions while the router runs. The router does not
+keep every spacing rule against held wires (R10 failed sign-off on five
+corner-spacing markers at pin accesses next to held vias), so a spacing
+repair follows: the router's rule check, in a session of its own, over
+each routed net's window, and a round that routes both nets of each marker
+again, until the check passes or five rounds have run. The few nets that
+share a marker with a changed net are then routed again although their
+pins did not change; the wire check names them (run R11).
+
 10. Derived sizes
 =================
 

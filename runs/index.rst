@@ -11,7 +11,7 @@ gives the last stage each run reached and its figures there. WNS and TNS are
 setup at SS and hold is the worst hold slack at FF, in ps. Overflow is the
 global-route overflow and DRC the detailed-route violation count. Area is the
 standard-cell area in um2 without the SRAMs. Figures after placement use
-estimated wires. R06's, R08's and R09's timing figures are sign-off's, on extracted
+estimated wires. R06's and R08's to R11's timing figures are sign-off's, on extracted
 wires; R06's worst hold at any corner is -12.2 ps, at SS.
 
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
@@ -27,4 +27,5 @@ R07  SRAMs on M7 phase    global placement     n/a    n/a      n/a    n/a       
 R08  run of record        GDS, full sign-off   +34.5  0        +5.8   0         0       7,797
 R09  slew repair in ECO   GDS, full sign-off   +35.0  0        +9.6   0         0       7,799
 R10  held-wire ECO        GDS, sign-off FAIL   +37.5  0        +10.4  0         1       7,822
+R11  ECO spacing repair   GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
