@@ -38,11 +38,11 @@ the final database, one file for each mode and corner, with every port
 delay given as a number from the clock's edge. They read in a plain timer
 with the views, the kit's Liberty and the SRAM's, and need nothing else.
 
-Figures marked R09 come from the run of record, R09 (a clean-checkout
-build to GDS, views and a full sign-off of the frozen design, which kept
-the stages of R08 up to detailed routing and redid the ECO and all later
-stages). The other
-figures are fixed by the specification.
+Figures marked R11 come from release 1.2's build, R11 (the clean build
+R10 up to detailed routing, with the ECO and every later stage made again,
+views and a full sign-off of the frozen design). Figures marked R09 come
+from release 1.1's run of record, R09, where R11 did not measure them. The
+other figures are fixed by the specification.
 
 2. Outline and pins
 ===================
@@ -102,10 +102,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      281.3              189.6 to 317.1    R09
-``clk``      FF      166.7              117.7 to 196.5    R09
-``cfg_clk``  SS      125.0              93.2 to 109.5     R09
-``cfg_clk``  FF      72.2               57.6 to 63.6      R09
+``clk``      SS      299.8              181.9 to 324.0    R11
+``clk``      FF      178.8              119.5 to 218.8    R11
+``cfg_clk``  SS      124.5              93.3 to 109.2     R11
+``cfg_clk``  FF      71.9               57.0 to 63.1      R11
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -118,7 +118,11 @@ constraints' ``BUFx2_ASAP7_75t_L`` driving the clock pin and with the 5%
 derates, while the models are written with an ideal edge at the pin and no
 derate. The driver adds about 24 ps at SS on ``cfg_clk``, so its mean lies
 above the model's range. Measured from an ideal edge at the pin, the mean
-falls inside the range at every corner, as the table below shows.
+falls inside the range at every corner, as the table below shows for R09,
+where the ideal edge was measured; R11 did not measure it. R11's means with
+the driver, and the least and greatest pin arrival, are 299.8 (259.2 to
+346.3) and 178.8 (152.4 to 209.4) ps on ``clk`` at SS and FF, and 124.5
+(118.8 to 126.3) and 71.9 (70.7 to 72.8) ps on ``cfg_clk``.
 
 ===========  ======  ==================  ==================  ================  ===
 clock        corner  with driver (ps)    ideal edge (ps)     model range (ps)  run
@@ -163,18 +167,18 @@ mean clock arrival. A budget timed from the mean arrival then leaves the
 block's sign-off margin, neither more nor less. The margins left inside
 these budgets are given below, with 30 ps of setup and 8 ps of hold
 uncertainty taken off. They are the least of each interface's ports, and
-come from the views of this flow written from R09's database (the R10
-hand-off probe), where each equals sign-off's within 0.05 ps.
+come from R11's views (``make view-report``), where each equals sign-off's
+within 0.05 ps.
 
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +325.5 ps   +447.6 ps   +64.0 ps   +22.2 ps   R09
-operation      +411.7 ps   +521.5 ps   +66.9 ps   +20.3 ps   R09
-result         +35.0 ps    +258.0 ps   +66.5 ps   +27.9 ps   R09
-register port  +2798.6 ps  +2879.7 ps  +42.5 ps   +16.4 ps   R09
-scan chains    +114.5 ps   +326.7 ps   +60.0 ps   +35.7 ps   R09
-scan chain 15  +2753.1 ps  +2837.2 ps  +172.6 ps  +107.7 ps  R09
+operand load   +305.1 ps   +439.7 ps   +42.8 ps   +13.4 ps   R11
+operation      +400.4 ps   +511.8 ps   +56.8 ps   +19.9 ps   R11
+result         +37.5 ps    +261.6 ps   +68.8 ps   +31.3 ps   R11
+register port  +2803.1 ps  +2882.1 ps  +42.4 ps   +15.9 ps   R11
+scan chains    +236.2 ps   +351.5 ps   +52.6 ps   +35.7 ps   R11
+scan chain 15  +2747.7 ps  +2842.2 ps  +174.2 ps  +102.7 ps  R11
 =============  ==========  ==========  =========  =========  ===
 
 The models are exact only at that driver and load, and their slope over
@@ -202,7 +206,7 @@ logic. Each of ``ld_valid`` and ``op_valid`` passes an AND gate and the scan
 mux in front of its reset flop, and ``cfg_req`` passes the scan mux only.
 ``res_ready`` reaches the enables of the result FIFO's six clock gates
 through four gates and two inverters, and that path is the block's worst
-(+35.0 ps at SS in R09, as in sign-off). The delay inside the block that the
+(+37.5 ps at SS in R11, as in sign-off). The delay inside the block that the
 chip's budget must allow for is given below in ps, for the worst port of
 each group. An input counts from the pin to the register's data or enable
 pin, without its setup time. An output counts from the register's clock pin
@@ -212,20 +216,20 @@ the flop's QN output. Inverters and buffers are not counted as levels.
 ==========================================  ===========  ===============  =======  =======  ========  ===
 ports                                       clock        pin to register  SS late  FF late  FF early  run
 ==========================================  ===========  ===============  =======  =======  ========  ===
-``ld_data``                                 ``clk``      buffers          190.1    96.7     69.1      R09
-``ld_valid``                                ``clk``      2 levels         203.6    106.6    94.9      R09
-``ld_ready``                                ``clk``      buffers          258.8    135.8    118.3     R09
-``op_data``                                 ``clk``      buffers          137.7    69.1     58.9      R09
-``op_valid``                                ``clk``      2 levels         189.9    94.4     82.5      R09
-``op_ready``                                ``clk``      buffers          201.0    99.5     86.1      R09
-``res_ready``                               ``clk``      4 levels         318.8    170.5    85.9      R09
-``res_valid``                               ``clk``      buffers          163.0    80.8     69.6      R09
-``res_data``                                ``clk``      buffers          147.4    74.6     47.7      R09
-``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          127.7    64.8     41.8      R09
-``cfg_req``                                 ``cfg_clk``  1 level          88.7     49.1     43.2      R09
-``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          140.2    70.1     51.1      R09
-``scan_in``                                 both         buffers          411.0    215.2    68.7      R09
-``scan_out``                                both         buffers          338.9    254.0    55.2      R09
+``ld_data``                                 ``clk``      buffers          201.9    103.3    69.9      R11
+``ld_valid``                                ``clk``      2 levels         141.0    73.9     65.7      R11
+``ld_ready``                                ``clk``      buffers          269.4    145.8    126.1     R11
+``op_data``                                 ``clk``      buffers          166.3    83.9     68.6      R11
+``op_valid``                                ``clk``      2 levels         154.2    84.3     73.4      R11
+``op_ready``                                ``clk``      buffers          202.9    100.0    86.7      R11
+``res_ready``                               ``clk``      4 levels         317.6    169.9    85.4      R11
+``res_valid``                               ``clk``      buffers          174.1    86.1     74.4      R11
+``res_data``                                ``clk``      buffers          140.9    71.2     47.2      R11
+``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          123.0    62.2     41.3      R11
+``cfg_req``                                 ``cfg_clk``  1 level          88.4     48.9     43.1      R11
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          142.7    70.9     51.0      R11
+``scan_in``                                 both         buffers          232.7    120.1    67.0      R11
+``scan_out``                                both         buffers          344.1    224.1    56.2      R11
 ==========================================  ===========  ===============  =======  =======  ========  ===
 
 Two of the 16 scan inputs and bits 30 to 0 of ``op_data`` have no timed
@@ -357,8 +361,8 @@ cross. The static drop limit is 2% per rail with 4 mW per SRAM.
 =======  ===============  =====  ===
 rail     worst drop       limit  run
 =======  ===============  =====  ===
-``VDD``  1.35% (9.4 mV)   2%     R09
-``VSS``  1.59% (11.1 mV)  2%     R09
+``VDD``  1.22% (8.6 mV)   2%     R11
+``VSS``  1.58% (11.1 mV)  2%     R11
 =======  ===============  =====  ===
 
 9.3 Power at the workload
@@ -371,10 +375,10 @@ without cell delays, so glitch power is left out.
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  55.5 mW  R09
-SRAMs                  39.3 mW  R09
-clock network          4.2 mW   R09
-leakage                0.9 mW   R09
+total                  55.5 mW  R11
+SRAMs                  39.3 mW  R11
+clock network          4.2 mW   R11
+leakage                0.9 mW   R11
 =====================  =======  ===
 
 10. Estimates and open items
@@ -387,15 +391,15 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below are open in R09.
+The items below are open in R11.
 
 ========================  ===================================================
-item                      state in R09
+item                      state in R11
 ========================  ===================================================
-hold margin               Hold is met with +9.6 ps at FF. The block's own
-                          aim of 10 ps for flat timing at the chip is missed
-                          by 0.4 ps, so the chip should time the block flat
-                          rather than from the models alone.
+hold margin               Hold is met with +10.4 ps at FF, which meets the
+                          block's own aim of 10 ps for flat timing at the
+                          chip, with 0.4 ps to spare. Release 1.1 (R09) had
+                          +9.6 ps.
 shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
                           at 0 while ``scan_en`` is 1. OpenSTA takes the
                           kit's gate with SE at 1 as passing a falling edge

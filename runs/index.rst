@@ -28,4 +28,5 @@ R08  run of record        GDS, full sign-off   +34.5  0        +5.8   0         
 R09  slew repair in ECO   GDS, full sign-off   +35.0  0        +9.6   0         0       7,799
 R10  held-wire ECO        GDS, sign-off FAIL   +37.5  0        +10.4  0         1       7,822
 R11  ECO spacing repair   GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
+R12  clean rebuild        route pass 1 (OOM)   n/a    n/a      n/a    0         14,577  n/a
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

@@ -160,3 +160,38 @@ power          55.50 mW at TT over the workload, 39.32 mW of it the SRAMs (estim
 R11's timing equals R10's, since the nets that the spacing repair routed
 again are short local reroutes; the ECO's FF hold of +10.4 ps meets its own
 10 ps aim.
+
+6. Release run
+==============
+
+``signoff run signoff/dpu.toml --release --out <own folder> -j 8`` ran
+on R11's database at commit ``4526d8c`` (pending list empty,
+``runs/signoff.csv`` from R11, and the fault entry
+``corner_next_to_eco_net`` added). It took 53 min 25 s and ended::
+
+    PASS  drc          3 of 3 items passed, 1642 s
+    PASS  routing      6 of 6 items passed, 1952 s
+    PASS  faults       14 of 14 items passed, 1242 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All 14 own-check faults were caught, ``corner_next_to_eco_net`` among
+them, and the record check found all 16 figures of ``runs/signoff.csv``
+as measured. Release 1.2 is signed off on R11.
+
+7. The clean rebuild
+====================
+
+R12, one ``make signoff SIGNOFF_ARGS=--record`` of commit ``52d6b99`` on
+a fresh clone with ``build/`` linked to a new, empty folder, started
+while R11's own checks ran. It reached the first pass of detailed routing
+(14,577 violations, as R10's) in 1 h 24 min, and was then stopped by the
+machine's memory limit: the release run's fault entry for the spacing
+check loaded the design into the router's checker (about 20 GB) beside
+R12's detailed route (23 GB), and the kernel ended the route
+(``Out of memory: Killed process 7789 (openroad.bin)``). The rebuild was
+not started again, as it would not end within the session. Release 1.2 is
+therefore signed off on R11 (R10's clean stages to routing, the ECO
+onward at ``e756e00``), and the one clean ``make signoff`` of it is
+still to run. A sign-off run and a detailed route do not fit beside each
+other on this machine's 47 GB.

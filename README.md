@@ -15,78 +15,77 @@ the ports, operations, registers and ordering rules are in
 
 ![dpu after routing](doc/img/dpu_routed.png)
 
-The picture is the routed GDS of the run of record, R09, routing metals
+The picture is R11's routed GDS (`scripts/layout_picture.py`), routing metals
 only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the six
 SRAMs on the north edge with M6 buses over them, and the logic below and
 between them. The placement by unit is in the specification, section 7.1.
 
-**Status: release 1.1 (R09) is signed off (SIGNOFF PASS); release 1.2 is
-not.** R10, one `make signoff SIGNOFF_ARGS=--record` from an empty build at
-commit `c984d27`, is the first build with the ECO that keeps every other
-net's routed wires, the flow's 20% slew margin before routing and the
-reworked hand-off views. It ended SIGNOFF FAIL: 26 checks passed, and
-`routing`, `drc` and `faults` failed. Five corner-spacing markers lie
-between nets that the ECO routed and nets that it held, because the router
-keeps corner spacing to regular wires only and the held wires are special
-while it runs. One fault entry's command read a file that only its build
-step makes. The fault entry is corrected: `signoff run --release` on R10's
-database at commit `6775dab` caught all 13 own-check faults and matched
-all 16 recorded figures, and failed on `routing` and `drc` alone, besides
-the pending row of the corrected fault, which was then removed. The two
-ECO misses stand in `signoff/pending` with their cause. Two tries at the ECO's fix were
-probed on R10's database and not kept. A check inside the ECO's session
-found none of the markers, and a further held-wire round cleared the five
-but made five new ones. A third try is named in the R10 run record
-(`runs/r10_run_of_record.rst`).
-The figures below stay R09's, the run of record of release 1.1. RTL freeze
-is declared (commit `17a49e8`) and the outline is fixed.
+**Status: release 1.2 (R11) is signed off.** `signoff run --release` on
+R11's database at commit `4526d8c` gave SIGNOFF PASS: 30 checks passed,
+all 14 own-check faults were caught and all 16 recorded figures matched.
+R11 is
+R10's clean build (`make signoff SIGNOFF_ARGS=--record` from an empty
+build at commit `c984d27`) with the ECO and every later stage made again at
+commit `e756e00`, whose ECO holds every other net's wires as obstructions
+and follows the route with a spacing repair (`runs/r11_eco_spacing.rst`).
+R10 had failed sign-off on five corner-spacing markers between nets that
+the ECO routed and nets that it held. In R11 the repair took two rounds,
+routed three neighbouring nets again besides the ECO's 19, and left 0
+markers; sign-off's `routing` and `drc` checks then found 0 violations.
+R12, one clean `make signoff SIGNOFF_ARGS=--record` of commit `52d6b99`
+from an empty build, was to be the one clean rebuild of release 1.2. It
+was stopped by the machine's memory limit in detailed routing, when the
+release run's fault entry for the spacing check ran beside it, and was not
+started again in time; the clean `make signoff` of release 1.2 is still to
+run (R11 record, section 7).
+The figures below are R11's. RTL freeze is declared (commit `17a49e8`) and
+the outline is fixed.
 
 ## Targets and results
 
-The figures below come from the run of record, R09: `make signoff
-SIGNOFF_ARGS=--record` on a clean clone at commit `2b33a39`, its stages to
-detailed routing made by R08 and the ECO onward at `348ca60` (the R09 run
-record), and the sign-off record `runs/signoff.csv` that it wrote
-(commit `6e3f651`). The RTL is frozen at commit `6711c69` (unchanged since).
+The figures below come from R11: R10's stages to detailed routing (the
+clean run of commit `c984d27`) and the ECO onward at commit `e756e00` (the
+R11 record), with the sign-off record `runs/signoff.csv` that it wrote
+(commit `4526d8c`). The RTL is frozen at commit `6711c69` (unchanged since).
 Figures that rest on the SRAM's abstract, typical-only model (paths through
 the SRAMs, power, IR drop) are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +35.0 ps at SS (+180 ps TT, +258 ps FF), extracted | R09 sign-off |
-| hold | none at FF, 8 ps | met, worst +9.6 ps at FF (+29.5 ps SS, +18.9 ps TT), both modes | R09 sign-off |
-| slew | at most 0.32 ns | met, worst 0.283 ns at SS (0.235 ns FF, 0.231 ns TT); capacitance at most 14.2 fF of 23.04 | R09 sign-off |
-| accumulate loop | one cycle | setup +349.5 ps at SS, extracted, on the loop registers back to themselves; from the exponent look-ahead into the loop +91.8 ps | R09, `make worst-paths` |
-| register-file read, address flop through the bypass to the operand flop | one cycle | setup +252.4 ps or more at SS, hold +78.1 ps or more at FF, extracted | R09, `make regfile-slack` |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R09 sign-off, bench and gate-level `test=workload` |
-| latency, last operand read to result | at most 19 cycles | 14 cycles | R09, `make latency` |
-| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22 | R09 sign-off |
-| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R09 sign-off |
-| line and branch coverage | 90% | 99.6% and 99.6% | R09 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R09 sign-off |
-| cells | estimate 52,000 placed | 46,472 synthesized, 56,010 placed and routed | R09 sign-off |
-| starting utilization | 50% | 49.5% (frozen outline); 56.1% routed | spec section 10, R09 |
-| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R09 sign-off goals |
-| SLVT share | at most 25% | 4.4% on the final database | R09, `make vt-share-final` |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R09, `make scan-sim-final` |
-| four-state reset | no unknown control output | none unknown | R09, `make reset-x` |
-| static IR drop | at most 2% per rail (estimate) | VDD 1.35%, VSS 1.59%; 1.18 to 1.20% and 1.58% at the SRAMs | R09 sign-off, `make ir-by-macro` |
-| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,715 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R09 sign-off |
-| power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R09 sign-off |
+| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +37.5 ps at SS (+181.9 ps TT, +261.6 ps FF), extracted | R11 sign-off |
+| hold | none at FF, 8 ps | met, worst +10.4 ps at FF (+33.0 ps SS, +20.3 ps TT), both modes | R11 sign-off |
+| slew | at most 0.32 ns | met, worst 0.276 ns at SS (0.247 ns FF, 0.242 ns TT); capacitance at most 13.8 fF of 23.04 | R11 sign-off |
+| accumulate loop | one cycle | setup +351.2 ps at SS, extracted, on the loop registers back to themselves; no path into the loop is among the ten worst (the tenth is +87.5 ps) | R11, `make worst-paths` |
+| register-file read, address flop through the bypass to the operand flop | one cycle | setup +297.5 ps or more at SS, hold +52.2 ps or more at FF, extracted | R11, `make regfile-slack` |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R11 sign-off, bench and gate-level `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | R11, `make latency` |
+| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22 | R11 sign-off |
+| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R11 sign-off |
+| line and branch coverage | 90% | 99.6% and 99.6% | R11 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R11 sign-off |
+| cells | estimate 52,000 placed | 46,472 synthesized, 56,284 placed and routed | R11 sign-off |
+| starting utilization | 50% | 49.5% (frozen outline); 56.2% routed | spec section 10, R11 |
+| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R11 sign-off goals |
+| SLVT share | at most 25% | 4.4% on the final database | R11, `make vt-share-final` |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R11, `make scan-sim-final` |
+| four-state reset | no unknown control output | none unknown | R11, `make reset-x` |
+| static IR drop | at most 2% per rail (estimate) | VDD 1.22%, VSS 1.58%; 1.18 to 1.20% and 1.58% at the SRAMs | R11 sign-off, `make ir-by-macro` |
+| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,482 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R11 sign-off |
+| power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R11 sign-off |
 
 ## Register-file ports
 
 The worst slack of each register-file port on the extracted final database
-of R09 (`make regfile-slack`) is given below, in ps.
+of R11 (`make regfile-slack`) is given below, in ps.
 
 | port | setup SS | setup FF | hold SS | hold FF |
 |---|---|---|---|---|
-| read lane 0 | +275.6 | +606.8 | +224.0 | +112.4 |
-| read lane 1 | +252.4 | +592.9 | +206.6 | +115.9 |
-| read lane 2 | +297.9 | +588.1 | +156.6 | +94.6 |
-| read lane 3 | +303.0 | +642.0 | +146.3 | +78.1 |
-| vector write (128 bit, load port) | +293.0 | +603.6 | +67.5 | +29.0 |
-| write-back (32 bit) | +287.9 | +634.6 | +45.5 | +15.8 |
+| read lane 0 | +297.5 | +616.6 | +179.9 | +95.9 |
+| read lane 1 | +298.6 | +619.1 | +138.3 | +77.2 |
+| read lane 2 | +340.9 | +622.8 | +132.2 | +72.9 |
+| read lane 3 | +309.4 | +643.4 | +101.5 | +52.2 |
+| vector write (128 bit, load port) | +324.2 | +636.7 | +34.7 | +19.0 |
+| write-back (32 bit) | +277.0 | +622.0 | +62.9 | +26.2 |
 
 The read ports start at the address flops, the write ports at the load
 unit's copy registers and the result queue's write-back registers, and
@@ -100,23 +99,31 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 | workload | figure | run |
 |---|---|---|
-| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 3.6 x 10^9 per second at 900 MHz | R09, `make throughput` |
-| final netlist, gate level from four initial states | 1.000 per lane and cycle, 2,048 cycles in the window | R09 sign-off |
-| power at TT at that activity | 55.5 mW, 39.3 mW of it the SRAMs (estimate, averaged over the whole run) | R09 sign-off |
+| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 3.6 x 10^9 per second at 900 MHz | R11, `make throughput` |
+| final netlist, gate level from four initial states | 1.000 per lane and cycle, 2,048 cycles in the window | R11 sign-off |
+| power at TT at that activity | 55.5 mW, 39.3 mW of it the SRAMs (estimate, averaged over the whole run) | R11 sign-off |
 
 ## Open items
 
-`signoff/pending` holds R10's two ECO misses. The other items below are the project's own.
+`signoff/pending` is empty. The items below are the project's own.
 
-- R10 failed sign-off on the ECO's corner spacing (5 markers in `routing`,
-  1 in `drc`), so release 1.2 is not signed off and has no tag. R10
-  otherwise gave setup +37.5 ps at SS, hold +10.4 ps at FF (the ECO's own
-  10 ps aim met), worst slew 0.276 ns, and 19 of 19 ECO nets with other
-  wires, exactly the ones it changed. Its figures are in its run record, not
-  in `runs/signoff.csv`.
+- The ECO's spacing repair routes again, besides the nets whose pins
+  changed, the nets that share a marker with them: in R11 three nets
+  (`net4816`, `_26634_`, `_25854_`) of the 56,623 that the ECO held lost
+  their signed-off wires, against the aim that every net whose pins did not
+  change keeps them exactly. The wire check counts and names them. Why the
+  router misses these corner-spacing markers against held wires, and finds
+  them in a session of its own, was not found (R11 record, section 2).
+- The repair stops after five rounds. If markers remain, the ECO stage
+  prints them and goes on, and sign-off's `routing` and `drc` checks and
+  `make eco-spacing` fail on them.
+- The clean rebuild of release 1.2 (one `make signoff` from an empty
+  build) has not run to the end: R12 was stopped by the memory limit in
+  detailed routing. A sign-off run must not run beside a detailed route on
+  this machine; the spacing check alone holds about 20 GB.
 - Release 1.1 (R09) has a worst FF hold of +9.6 ps, 0.4 ps under the ECO's
   own 10 ps aim for flat timing at the chip (specification, section 9.1).
-  The hold target is met. R10 meets the aim with +10.4 ps.
+  The hold target is met. R10 and R11 meet the aim with +10.4 ps.
 - `view_report.py` takes sign-off's port figures from its list of the
   worst path to each endpoint. In R10 every port with an arc was found
   there (34 operation inputs, the other 31 bits being unread, and 14 scan
@@ -157,13 +164,14 @@ the abstract in a top level.
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift, per corner | `build/views/dpu_func_slow.sdc`, `dpu_func_fast.sdc`, `dpu_shift_slow.sdc`, `dpu_shift_fast.sdc` |
 
-Release 1.1 is commit `e7290aa`, tagged `v1.1`, and carries the R09 records. `signoff run
-signoff/dpu.toml --release` on R09's database at commit `6e3f651` gave
-SIGNOFF PASS: 30 checks passed, the nine own-check faults among them (the
-three that need the routed database included), and the record check found
-all 16 figures of `runs/signoff.csv` as measured. Later commits touch
-documents only. Release 1.0 (commit `103f281`, tag `v1.0`, R08) was not
-signed off.
+Release 1.2 is tagged `v1.2`, on the commit that carries these R11
+records. `signoff run signoff/dpu.toml --release` on R11's database at
+commit `4526d8c` gave SIGNOFF PASS (30 checks, the 14 own-check faults
+among them, and all 16 figures of `runs/signoff.csv` as measured); the
+later commits of the release touch documents only. Release 1.1 is commit
+`e7290aa`, tagged `v1.1`, with the R09 records, and stays buildable from
+its tag. Release 1.0 (commit `103f281`, tag `v1.0`, R08) was not signed
+off.
 
 ## Using the repository
 
@@ -177,8 +185,8 @@ run it. `build/` holds every generated file and is never committed.
 | `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 754 s on a fresh clone with an empty HOME at commit `e48d51c` |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 3 h 54 min in R10 (1 h 45 min of it detailed routing on 14 threads, 10 min the ECO, 39 min sign-off, 31 min own checks and reports) |
-| `make eco-wires`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 3 h 54 min in R10 (1 h 45 min of it detailed routing on 14 threads, 10 min the ECO, 39 min sign-off, 31 min own checks and reports); in R11 the ECO with its spacing repair took 22 min |
+| `make eco-wires`, `eco-spacing`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
 
@@ -187,6 +195,7 @@ The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/reset_x_check.py`,
 `scripts/latency_probe.py`, `scripts/view_report.py`,
 `scripts/eco_wire_diff.py` (with `scripts/wire_signatures.tcl`),
+`scripts/eco_spacing.tcl`,
 `scripts/views_sdc_check.tcl` and `scripts/lef_trial.tcl`. Each fails when a
 tool, file or report it needs is missing, and each is seen to fail on a
 planted fault (`[[fault]]` in `signoff/dpu.toml`, and the R08 record of those faults).
