@@ -38,11 +38,11 @@ the final database, one file for each mode and corner, with every port
 delay given as a number from the clock's edge. They read in a plain timer
 with the views, the kit's Liberty and the SRAM's, and need nothing else.
 
-Figures marked R11 come from release 1.2's build, R11 (the clean build
-R10 up to detailed routing, with the ECO and every later stage made again,
-views and a full sign-off of the frozen design). Figures marked R09 come
-from release 1.1's run of record, R09, where R11 did not measure them. The
-other figures are fixed by the specification.
+Figures marked R13 come from release 1.2's run of record, R13: one clean
+build of the frozen design from an empty build folder, to GDS, views and a
+full sign-off. Figures marked R09 come from release 1.1's run of record,
+R09, where R13's reports do not give them. The other figures are fixed by
+the specification.
 
 2. Outline and pins
 ===================
@@ -66,19 +66,19 @@ south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
 =====  =====  ====  ========================================================
 
 ``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. The register port's group follows the register bridge along the south edge, so its position can move between runs. Within
-a group the pins are in order at a pitch of 0.096 um. The positions of R09
-are given below.
+a group the pins are in order at a pitch of 0.096 um. The positions, read
+from R13's abstract, are given below.
 
 ==================================  =====  ====================  ===========
 pins                                edge   along the edge (um)   run
 ==================================  =====  ====================  ===========
-``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R09
-``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R09
-``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R09
-``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R09
-``clk``                             south  x 104.160             R09
-``rst_n``                           south  x 114.144             R09
-``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R09
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R13
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R13
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R13
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R13
+``clk``                             south  x 104.160             R13
+``rst_n``                           south  x 114.144             R13
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R13
 ==================================  =====  ====================  ===========
 
 3. Clocks
@@ -102,10 +102,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      299.8              181.9 to 324.0    R11
-``clk``      FF      178.8              119.5 to 218.8    R11
-``cfg_clk``  SS      124.5              93.3 to 109.2     R11
-``cfg_clk``  FF      71.9               57.0 to 63.1      R11
+``clk``      SS      299.8              181.9 to 324.0    R13
+``clk``      FF      178.8              119.5 to 218.8    R13
+``cfg_clk``  SS      124.5              93.3 to 109.2     R13
+``cfg_clk``  FF      71.9               57.0 to 63.1      R13
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -119,7 +119,7 @@ derates, while the models are written with an ideal edge at the pin and no
 derate. The driver adds about 24 ps at SS on ``cfg_clk``, so its mean lies
 above the model's range. Measured from an ideal edge at the pin, the mean
 falls inside the range at every corner, as the table below shows for R09,
-where the ideal edge was measured; R11 did not measure it. R11's means with
+where the ideal edge was measured; R13 did not measure it. R13's means with
 the driver, and the least and greatest pin arrival, are 299.8 (259.2 to
 346.3) and 178.8 (152.4 to 209.4) ps on ``clk`` at SS and FF, and 124.5
 (118.8 to 126.3) and 71.9 (70.7 to 72.8) ps on ``cfg_clk``.
@@ -167,18 +167,18 @@ mean clock arrival. A budget timed from the mean arrival then leaves the
 block's sign-off margin, neither more nor less. The margins left inside
 these budgets are given below, with 30 ps of setup and 8 ps of hold
 uncertainty taken off. They are the least of each interface's ports, and
-come from R11's views (``make view-report``), where each equals sign-off's
+come from R13's views (``make view-report``), where each equals sign-off's
 within 0.05 ps.
 
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +305.1 ps   +439.7 ps   +42.8 ps   +13.4 ps   R11
-operation      +400.4 ps   +511.8 ps   +56.8 ps   +19.9 ps   R11
-result         +37.5 ps    +261.6 ps   +68.8 ps   +31.3 ps   R11
-register port  +2803.1 ps  +2882.1 ps  +42.4 ps   +15.9 ps   R11
-scan chains    +236.2 ps   +351.5 ps   +52.6 ps   +35.7 ps   R11
-scan chain 15  +2747.7 ps  +2842.2 ps  +174.2 ps  +102.7 ps  R11
+operand load   +305.1 ps   +439.7 ps   +42.8 ps   +13.4 ps   R13
+operation      +400.4 ps   +511.8 ps   +56.8 ps   +19.9 ps   R13
+result         +37.5 ps    +261.6 ps   +68.8 ps   +31.3 ps   R13
+register port  +2803.1 ps  +2882.1 ps  +42.4 ps   +15.9 ps   R13
+scan chains    +236.2 ps   +351.5 ps   +52.6 ps   +35.7 ps   R13
+scan chain 15  +2747.7 ps  +2842.2 ps  +174.2 ps  +102.7 ps  R13
 =============  ==========  ==========  =========  =========  ===
 
 The models are exact only at that driver and load, and their slope over
@@ -206,7 +206,7 @@ logic. Each of ``ld_valid`` and ``op_valid`` passes an AND gate and the scan
 mux in front of its reset flop, and ``cfg_req`` passes the scan mux only.
 ``res_ready`` reaches the enables of the result FIFO's six clock gates
 through four gates and two inverters, and that path is the block's worst
-(+37.5 ps at SS in R11, as in sign-off). The delay inside the block that the
+(+37.5 ps at SS in R13, as in sign-off). The delay inside the block that the
 chip's budget must allow for is given below in ps, for the worst port of
 each group. An input counts from the pin to the register's data or enable
 pin, without its setup time. An output counts from the register's clock pin
@@ -216,20 +216,20 @@ the flop's QN output. Inverters and buffers are not counted as levels.
 ==========================================  ===========  ===============  =======  =======  ========  ===
 ports                                       clock        pin to register  SS late  FF late  FF early  run
 ==========================================  ===========  ===============  =======  =======  ========  ===
-``ld_data``                                 ``clk``      buffers          201.9    103.3    69.9      R11
-``ld_valid``                                ``clk``      2 levels         141.0    73.9     65.7      R11
-``ld_ready``                                ``clk``      buffers          269.4    145.8    126.1     R11
-``op_data``                                 ``clk``      buffers          166.3    83.9     68.6      R11
-``op_valid``                                ``clk``      2 levels         154.2    84.3     73.4      R11
-``op_ready``                                ``clk``      buffers          202.9    100.0    86.7      R11
-``res_ready``                               ``clk``      4 levels         317.6    169.9    85.4      R11
-``res_valid``                               ``clk``      buffers          174.1    86.1     74.4      R11
-``res_data``                                ``clk``      buffers          140.9    71.2     47.2      R11
-``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          123.0    62.2     41.3      R11
-``cfg_req``                                 ``cfg_clk``  1 level          88.4     48.9     43.1      R11
-``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          142.7    70.9     51.0      R11
-``scan_in``                                 both         buffers          232.7    120.1    67.0      R11
-``scan_out``                                both         buffers          344.1    224.1    56.2      R11
+``ld_data``                                 ``clk``      buffers          201.9    103.3    69.9      R13
+``ld_valid``                                ``clk``      2 levels         141.0    73.9     65.7      R13
+``ld_ready``                                ``clk``      buffers          269.4    145.8    126.1     R13
+``op_data``                                 ``clk``      buffers          166.3    83.9     68.6      R13
+``op_valid``                                ``clk``      2 levels         154.2    84.3     73.4      R13
+``op_ready``                                ``clk``      buffers          202.9    100.0    86.7      R13
+``res_ready``                               ``clk``      4 levels         317.6    169.9    85.4      R13
+``res_valid``                               ``clk``      buffers          174.1    86.1     74.4      R13
+``res_data``                                ``clk``      buffers          140.9    71.2     47.2      R13
+``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          123.0    62.2     41.3      R13
+``cfg_req``                                 ``cfg_clk``  1 level          88.4     48.9     43.1      R13
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          142.7    70.9     51.0      R13
+``scan_in``                                 both         buffers          232.7    120.1    67.0      R13
+``scan_out``                                both         buffers          344.1    224.1    56.2      R13
 ==========================================  ===========  ===============  =======  =======  ========  ===
 
 Two of the 16 scan inputs and bits 30 to 0 of ``op_data`` have no timed
@@ -290,14 +290,15 @@ section 4.
 
 The block has 16 scan chains. Each chain's cells are on one clock, so no
 chain crosses a domain. Every flop is on a chain, and every clock gate takes
-``scan_en`` as its test enable. The chains of R09 are given below.
+``scan_en`` as its test enable. The chains of R13's final netlist are
+given below.
 
 =======  ===========  =====  ===
 chain    clock        cells  run
 =======  ===========  =====  ===
-0 to 8   ``clk``      559    R09
-9 to 14  ``clk``      558    R09
-15       ``cfg_clk``  80     R09
+0 to 8   ``clk``      559    R13
+9 to 14  ``clk``      558    R13
+15       ``cfg_clk``  80     R13
 =======  ===========  =====  ===
 
 The test controls are set as below.
@@ -313,7 +314,8 @@ shift       1            1              10 ns each
 their asynchronous reset and have a scan mux in front, because the ASAP7
 scan flop has none. The order of the cells on each chain and which of them
 shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R09 without error.
+shift mode on the final netlist of R13 without error
+(``make scan-sim-final``).
 
 8. M7 reservation
 =================
@@ -361,8 +363,8 @@ cross. The static drop limit is 2% per rail with 4 mW per SRAM.
 =======  ===============  =====  ===
 rail     worst drop       limit  run
 =======  ===============  =====  ===
-``VDD``  1.22% (8.6 mV)   2%     R11
-``VSS``  1.58% (11.1 mV)  2%     R11
+``VDD``  1.22% (8.6 mV)   2%     R13
+``VSS``  1.58% (11.1 mV)  2%     R13
 =======  ===============  =====  ===
 
 9.3 Power at the workload
@@ -375,10 +377,10 @@ without cell delays, so glitch power is left out.
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  55.5 mW  R11
-SRAMs                  39.3 mW  R11
-clock network          4.2 mW   R11
-leakage                0.9 mW   R11
+total                  55.5 mW  R13
+SRAMs                  39.3 mW  R13
+clock network          4.2 mW   R13
+leakage                0.9 mW   R13
 =====================  =======  ===
 
 10. Estimates and open items
@@ -391,10 +393,10 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below are open in R11.
+The items below are open in R13.
 
 ========================  ===================================================
-item                      state in R11
+item                      state in R13
 ========================  ===================================================
 hold margin               Hold is met with +10.4 ps at FF, which meets the
                           block's own aim of 10 ps for flat timing at the

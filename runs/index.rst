@@ -11,7 +11,7 @@ gives the last stage each run reached and its figures there. WNS and TNS are
 setup at SS and hold is the worst hold slack at FF, in ps. Overflow is the
 global-route overflow and DRC the detailed-route violation count. Area is the
 standard-cell area in um2 without the SRAMs. Figures after placement use
-estimated wires. R06's and R08's to R11's timing figures are sign-off's, on extracted
+estimated wires. R06's, R08's to R11's and R13's timing figures are sign-off's, on extracted
 wires; R06's worst hold at any corner is -12.2 ps, at SS.
 
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
@@ -29,4 +29,5 @@ R09  slew repair in ECO   GDS, full sign-off   +35.0  0        +9.6   0         
 R10  held-wire ECO        GDS, sign-off FAIL   +37.5  0        +10.4  0         1       7,822
 R11  ECO spacing repair   GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
 R12  clean rebuild        route pass 1 (OOM)   n/a    n/a      n/a    0         14,577  n/a
+R13  run of record        GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======

@@ -195,3 +195,7 @@ therefore signed off on R11 (R10's clean stages to routing, the ECO
 onward at ``e756e00``), and the one clean ``make signoff`` of it is
 still to run. A sign-off run and a detailed route do not fit beside each
 other on this machine's 47 GB.
+
+R13, the clean rebuild of commit ``60dfb35`` run later on its own, ended
+with SIGNOFF PASS and a release run PASS, with every figure equal to
+R11's (R13 run record).

@@ -15,68 +15,62 @@ the ports, operations, registers and ordering rules are in
 
 ![dpu after routing](doc/img/dpu_routed.png)
 
-The picture is R11's routed GDS (`scripts/layout_picture.py`), routing metals
+The picture is R13's routed GDS (`scripts/layout_picture.py`), routing metals
 only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the six
 SRAMs on the north edge with M6 buses over them, and the logic below and
 between them. The placement by unit is in the specification, section 7.1.
 
-**Status: release 1.2 (R11) is signed off.** `signoff run --release` on
-R11's database at commit `4526d8c` gave SIGNOFF PASS: 30 checks passed,
-all 14 own-check faults were caught and all 16 recorded figures matched.
-R11 is
-R10's clean build (`make signoff SIGNOFF_ARGS=--record` from an empty
-build at commit `c984d27`) with the ECO and every later stage made again at
-commit `e756e00`, whose ECO holds every other net's wires as obstructions
-and follows the route with a spacing repair (`runs/r11_eco_spacing.rst`).
-R10 had failed sign-off on five corner-spacing markers between nets that
-the ECO routed and nets that it held. In R11 the repair took two rounds,
-routed three neighbouring nets again besides the ECO's 19, and left 0
-markers; sign-off's `routing` and `drc` checks then found 0 violations.
-R12, one clean `make signoff SIGNOFF_ARGS=--record` of commit `52d6b99`
-from an empty build, was to be the one clean rebuild of release 1.2. It
-was stopped by the machine's memory limit in detailed routing, when the
-release run's fault entry for the spacing check ran beside it, and was not
-started again in time; the clean `make signoff` of release 1.2 is still to
-run (R11 record, section 7).
-The figures below are R11's. RTL freeze is declared (commit `17a49e8`) and
-the outline is fixed.
+**Status: release 1.2 is signed off on R13, a clean build of one commit.**
+R13 is one `make signoff SIGNOFF_ARGS=--record` of commit `60dfb35` on a
+fresh clone with `build/` linked to a new, empty folder, with nothing
+carried over. It gave SIGNOFF PASS (29 checks) with every own check
+passing, in 1 h 30 min, and wrote a `runs/signoff.csv` equal to the
+committed one. `signoff run signoff/dpu.toml --release` on its build then
+gave SIGNOFF PASS: 30 checks, all 14 own-check faults caught and all 16
+recorded figures as measured (`runs/r13_run_of_record.rst`). The ECO holds
+every other net's wires as obstructions and follows the route with a
+spacing repair (`runs/r11_eco_spacing.rst`); in R13, as in R11, it changed
+10 cells and 19 nets, the repair took two rounds and routed three
+neighbouring nets again, and sign-off's `routing` and `drc` checks found 0
+violations. RTL freeze is declared (commit `17a49e8`) and the outline is
+fixed.
 
 ## Targets and results
 
-The figures below come from R11: R10's stages to detailed routing (the
-clean run of commit `c984d27`) and the ECO onward at commit `e756e00` (the
-R11 record), with the sign-off record `runs/signoff.csv` that it wrote
-(commit `4526d8c`). The RTL is frozen at commit `6711c69` (unchanged since).
+The figures below come from R13, the clean build of commit `60dfb35`, and
+its sign-off record `runs/signoff.csv`; every one of them equals R11's,
+the build that release 1.2's ECO was first proved on. The RTL is frozen at
+commit `6711c69` (unchanged since).
 Figures that rest on the SRAM's abstract, typical-only model (paths through
 the SRAMs, power, IR drop) are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +37.5 ps at SS (+181.9 ps TT, +261.6 ps FF), extracted | R11 sign-off |
-| hold | none at FF, 8 ps | met, worst +10.4 ps at FF (+33.0 ps SS, +20.3 ps TT), both modes | R11 sign-off |
-| slew | at most 0.32 ns | met, worst 0.276 ns at SS (0.247 ns FF, 0.242 ns TT); capacitance at most 13.8 fF of 23.04 | R11 sign-off |
-| accumulate loop | one cycle | setup +351.2 ps at SS, extracted, on the loop registers back to themselves; no path into the loop is among the ten worst (the tenth is +87.5 ps) | R11, `make worst-paths` |
-| register-file read, address flop through the bypass to the operand flop | one cycle | setup +297.5 ps or more at SS, hold +52.2 ps or more at FF, extracted | R11, `make regfile-slack` |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R11 sign-off, bench and gate-level `test=workload` |
-| latency, last operand read to result | at most 19 cycles | 14 cycles | R11, `make latency` |
-| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22 | R11 sign-off |
-| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R11 sign-off |
-| line and branch coverage | 90% | 99.6% and 99.6% | R11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R11 sign-off |
-| cells | estimate 52,000 placed | 46,472 synthesized, 56,284 placed and routed | R11 sign-off |
-| starting utilization | 50% | 49.5% (frozen outline); 56.2% routed | spec section 10, R11 |
-| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R11 sign-off goals |
-| SLVT share | at most 25% | 4.4% on the final database | R11, `make vt-share-final` |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R11, `make scan-sim-final` |
-| four-state reset | no unknown control output | none unknown | R11, `make reset-x` |
-| static IR drop | at most 2% per rail (estimate) | VDD 1.22%, VSS 1.58%; 1.18 to 1.20% and 1.58% at the SRAMs | R11 sign-off, `make ir-by-macro` |
-| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,482 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R11 sign-off |
-| power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R11 sign-off |
+| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +37.5 ps at SS (+181.9 ps TT, +261.6 ps FF), extracted | R13 sign-off |
+| hold | none at FF, 8 ps | met, worst +10.4 ps at FF (+33.0 ps SS, +20.3 ps TT), both modes | R13 sign-off |
+| slew | at most 0.32 ns | met, worst 0.276 ns at SS (0.247 ns FF, 0.242 ns TT); capacitance at most 13.8 fF of 23.04 | R13 sign-off |
+| accumulate loop | one cycle | setup +351.2 ps at SS, extracted, on the loop registers back to themselves; no path into the loop is among the ten worst (the tenth is +87.5 ps) | R13, `make worst-paths` |
+| register-file read, address flop through the bypass to the operand flop | one cycle | setup +297.5 ps or more at SS, hold +52.2 ps or more at FF, extracted | R13, `make regfile-slack` |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R13 sign-off, bench and gate-level `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | R13, `make latency` |
+| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22 | R13 sign-off |
+| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R13 sign-off |
+| line and branch coverage | 90% | 99.6% and 99.6% | R13 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R13 sign-off |
+| cells | estimate 52,000 placed | 46,472 synthesized, 56,284 placed and routed | R13 sign-off |
+| starting utilization | 50% | 49.5% (frozen outline); 56.2% routed | spec section 10, R13 |
+| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R13 sign-off goals |
+| SLVT share | at most 25% | 4.4% on the final database | R13, `make vt-share-final` |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R13, `make scan-sim-final` |
+| four-state reset | no unknown control output | none unknown | R13, `make reset-x` |
+| static IR drop | at most 2% per rail (estimate) | VDD 1.22%, VSS 1.58%; 1.18 to 1.20% and 1.58% at the SRAMs | R13 sign-off, `make ir-by-macro` |
+| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,482 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R13 sign-off |
+| power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R13 sign-off |
 
 ## Register-file ports
 
 The worst slack of each register-file port on the extracted final database
-of R11 (`make regfile-slack`) is given below, in ps.
+of R13 (`make regfile-slack`) is given below, in ps.
 
 | port | setup SS | setup FF | hold SS | hold FF |
 |---|---|---|---|---|
@@ -99,31 +93,34 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 | workload | figure | run |
 |---|---|---|
-| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 3.6 x 10^9 per second at 900 MHz | R11, `make throughput` |
-| final netlist, gate level from four initial states | 1.000 per lane and cycle, 2,048 cycles in the window | R11 sign-off |
-| power at TT at that activity | 55.5 mW, 39.3 mW of it the SRAMs (estimate, averaged over the whole run) | R11 sign-off |
+| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 3.6 x 10^9 per second at 900 MHz | R13, `make throughput` |
+| final netlist, gate level from four initial states | 1.000 per lane and cycle, 2,048 cycles in the window | R13 sign-off |
+| power at TT at that activity | 55.5 mW, 39.3 mW of it the SRAMs (estimate, averaged over the whole run) | R13 sign-off |
 
 ## Open items
 
 `signoff/pending` is empty. The items below are the project's own.
 
 - The ECO's spacing repair routes again, besides the nets whose pins
-  changed, the nets that share a marker with them: in R11 three nets
-  (`net4816`, `_26634_`, `_25854_`) of the 56,623 that the ECO held lost
-  their signed-off wires, against the aim that every net whose pins did not
-  change keeps them exactly. The wire check counts and names them. Why the
-  router misses these corner-spacing markers against held wires, and finds
-  them in a session of its own, was not found (R11 record, section 2).
+  changed, the nets that share a marker with them: in R11 and R13 three
+  nets (`net4816`, `_26634_`, `_25854_`) of the 56,623 that the ECO held
+  lost their signed-off wires, against the aim that every net whose pins
+  did not change keeps them exactly. The wire check counts and names them.
+  Three other ways to keep them (keep-outs over the markers, keep-outs at
+  every corner of the held wires, and held wires as obstructions alone)
+  left markers or stalled the router; why the router misses these
+  corner-spacing markers against held wires, and finds them in a session
+  of its own, was not found (R11 record, sections 2 and 3).
 - The repair stops after five rounds. If markers remain, the ECO stage
   prints them and goes on, and sign-off's `routing` and `drc` checks and
   `make eco-spacing` fail on them.
-- The clean rebuild of release 1.2 (one `make signoff` from an empty
-  build) has not run to the end: R12 was stopped by the memory limit in
-  detailed routing. A sign-off run must not run beside a detailed route on
-  this machine; the spacing check alone holds about 20 GB.
+- A sign-off run must not run beside a detailed route on this machine
+  (47 GB): the spacing check alone holds about 20 GB and the detailed
+  route about 24 GB. R12, a first clean rebuild, was ended by the memory
+  limit so (R11 record, section 7); R13 ran alone.
 - Release 1.1 (R09) has a worst FF hold of +9.6 ps, 0.4 ps under the ECO's
   own 10 ps aim for flat timing at the chip (specification, section 9.1).
-  The hold target is met. R10 and R11 meet the aim with +10.4 ps.
+  The hold target is met. R10, R11 and R13 meet the aim with +10.4 ps.
 - `view_report.py` takes sign-off's port figures from its list of the
   worst path to each endpoint. In R10 every port with an arc was found
   there (34 operation inputs, the other 31 bits being unread, and 14 scan
@@ -164,14 +161,13 @@ the abstract in a top level.
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift, per corner | `build/views/dpu_func_slow.sdc`, `dpu_func_fast.sdc`, `dpu_shift_slow.sdc`, `dpu_shift_fast.sdc` |
 
-Release 1.2 is tagged `v1.2`, on the commit that carries these R11
-records. `signoff run signoff/dpu.toml --release` on R11's database at
-commit `4526d8c` gave SIGNOFF PASS (30 checks, the 14 own-check faults
-among them, and all 16 figures of `runs/signoff.csv` as measured); the
-later commits of the release touch documents only. Release 1.1 is commit
-`e7290aa`, tagged `v1.1`, with the R09 records, and stays buildable from
-its tag. Release 1.0 (commit `103f281`, tag `v1.0`, R08) was not signed
-off.
+Release 1.2 is tagged `v1.2`. R13 built commit `60dfb35` from an empty
+build and signed it off, `--release` included; the tagged commit adds
+R13's records to it and changes documents only (README, integration
+notes, run records), none of which a stage or a check reads. Release 1.1
+is commit `e7290aa`, tagged `v1.1`, with the R09 records, and stays
+buildable from its tag. Release 1.0 (commit `103f281`, tag `v1.0`, R08)
+was not signed off.
 
 ## Using the repository
 
@@ -182,10 +178,10 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 754 s on a fresh clone with an empty HOME at commit `e48d51c` |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 3 h 54 min in R10 (1 h 45 min of it detailed routing on 14 threads, 10 min the ECO, 39 min sign-off, 31 min own checks and reports); in R11 the ECO with its spacing repair took 22 min |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 30 min in R13 (37 min of it detailed routing on 14 threads, 11 min the ECO with its spacing repair, 13 min sign-off, 10 min own checks and reports; `runs/r13_run_of_record.rst`, section 2); R10 took 3 h 54 min on an earlier machine of the same kind |
 | `make eco-wires`, `eco-spacing`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
