@@ -191,3 +191,17 @@ and ended::
 Every own-check fault was caught, and every figure of ``runs/signoff.csv``
 was found as measured. Release 1.2 is signed off on R13, a clean build of
 one commit.
+
+8. The records commit
+=====================
+
+The commit that adds this record, the README's and the integration notes'
+R13 figures changes documents only. ``make signoff`` (without
+``--record``) at that commit, on R13's build, redid no flow stage (every
+stage stamp kept its time), ran sign-off and every own check and report
+again in 25 min 51 s, and ended::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check comparing all 16 figures of ``runs/signoff.csv``.
+Tag ``v1.2`` is on the commit after it, which adds this section only.

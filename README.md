@@ -164,7 +164,8 @@ the abstract in a top level.
 Release 1.2 is tagged `v1.2`. R13 built commit `60dfb35` from an empty
 build and signed it off, `--release` included; the tagged commit adds
 R13's records to it and changes documents only (README, integration
-notes, run records), none of which a stage or a check reads. Release 1.1
+notes, run records); `make signoff` there on R13's build redid no stage
+and passed again with the record check (R13 record, section 8). Release 1.1
 is commit `e7290aa`, tagged `v1.1`, with the R09 records, and stays
 buildable from its tag. Release 1.0 (commit `103f281`, tag `v1.0`, R08)
 was not signed off.
