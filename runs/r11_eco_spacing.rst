@@ -190,7 +190,7 @@ machine's memory limit: the release run's fault entry for the spacing
 check loaded the design into the router's checker (about 20 GB) beside
 R12's detailed route (23 GB), and the kernel ended the route
 (``Out of memory: Killed process 7789 (openroad.bin)``). The rebuild was
-not started again, as it would not end within the session. Release 1.2 is
+not started again then, as it would not have ended in time. Release 1.2 is
 therefore signed off on R11 (R10's clean stages to routing, the ECO
 onward at ``e756e00``), and the one clean ``make signoff`` of it is
 still to run. A sign-off run and a detailed route do not fit beside each
