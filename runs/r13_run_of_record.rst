@@ -204,4 +204,4 @@ again in 25 min 51 s, and ended::
     SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 with the record check comparing all 16 figures of ``runs/signoff.csv``.
-Tag ``v1.2`` is on the commit after it, which adds this section only.
+Tag ``v1.2`` is on a later commit, which changes only run records.
