@@ -17,8 +17,12 @@ proc ports {pattern} {
 # Clocks
 # ==============================================================================
 
-create_clock -name clk     -period 1111 [ports clk]
-create_clock -name cfg_clk -period 5000 [ports cfg_clk]
+# 1.0 GHz grade, which also serves a 900 MHz chip
+set clk_period 1000
+set cfg_period 5000
+
+create_clock -name clk     -period $clk_period [ports clk]
+create_clock -name cfg_clk -period $cfg_period [ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -70,27 +74,27 @@ set cfg_arrival [at_mean_arrival cfg_clk]
 # Operand load (clk)
 # ==============================================================================
 
-set_input_delay  {*}$clk_arrival -max 500 [ports {ld_valid ld_data[*]}]
+set_input_delay  {*}$clk_arrival -max 450 [ports {ld_valid ld_data[*]}]
 set_input_delay  {*}$clk_arrival -min   0 [ports {ld_valid ld_data[*]}]
-set_output_delay {*}$clk_arrival -max 500 [ports ld_ready]
+set_output_delay {*}$clk_arrival -max 450 [ports ld_ready]
 set_output_delay {*}$clk_arrival -min   0 [ports ld_ready]
 
 # ==============================================================================
 # Operation (clk)
 # ==============================================================================
 
-set_input_delay  {*}$clk_arrival -max 445 [ports {op_valid op_data[*]}]
+set_input_delay  {*}$clk_arrival -max 400 [ports {op_valid op_data[*]}]
 set_input_delay  {*}$clk_arrival -min   0 [ports {op_valid op_data[*]}]
-set_output_delay {*}$clk_arrival -max 445 [ports op_ready]
+set_output_delay {*}$clk_arrival -max 400 [ports op_ready]
 set_output_delay {*}$clk_arrival -min   0 [ports op_ready]
 
 # ==============================================================================
 # Result (clk)
 # ==============================================================================
 
-set_input_delay  {*}$clk_arrival -max 555 [ports res_ready]
+set_input_delay  {*}$clk_arrival -max 500 [ports res_ready]
 set_input_delay  {*}$clk_arrival -min   0 [ports res_ready]
-set_output_delay {*}$clk_arrival -max 555 [ports {res_valid res_data[*]}]
+set_output_delay {*}$clk_arrival -max 500 [ports {res_valid res_data[*]}]
 set_output_delay {*}$clk_arrival -min   0 [ports {res_valid res_data[*]}]
 
 # ==============================================================================
@@ -134,12 +138,12 @@ if {[info exists ::env(DPU_SCAN_EN_FREE)]} {
 # ==============================================================================
 
 # rst_n is asynchronous and reaches only reset_sync, so it is bounded to one clk period
-set_max_delay 1111 -ignore_clock_latency -from [ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [ports rst_n]
 # rst_n may change at any clk edge, so it has no hold check
 set_false_path -hold -from [ports rst_n]
 
 # cfg_rst_n is asynchronous and reaches only reset_sync, so it is bounded to one cfg_clk period
-set_max_delay 5000 -ignore_clock_latency -from [ports cfg_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [ports cfg_rst_n]
 # cfg_rst_n may change at any cfg_clk edge, so it has no hold check
 set_false_path -hold -from [ports cfg_rst_n]
 
@@ -148,11 +152,11 @@ set_false_path -hold -from [ports cfg_rst_n]
 # ==============================================================================
 
 # Request into clk passes sync_2ff, with address and data held stable, so one clk period bounds it
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so the crossing into clk has no hold check
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Acknowledge into cfg_clk passes sync_2ff, with read data held stable, so one cfg_clk period bounds it
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The clocks are asynchronous, so the crossing into cfg_clk has no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

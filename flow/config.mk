@@ -44,10 +44,10 @@ export DPU_SDC                = $(SDC_FILE)
 
 # scan_en stays free in every flow step, and sign-off's modes hold it
 export DPU_SCAN_EN_FREE       = 1
-export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The stock adder map builds ripple adders from FAx1 and HAxp5, which are too
-# slow for the accumulate loop at 1.111 ns.
+# slow for the accumulate loop at 1.0 GHz.
 export ADDER_MAP_FILE =
 
 # ABC_AREA selects the script that maps with the clock period as delay target.
@@ -76,7 +76,7 @@ export POST_PDN_TCL        = $(DPU_HOOKS)/reserve_tracks.tcl
 # ==============================================================================
 
 # Repair and scan add 20 to 35% to the cell area after this point. At 0.60 the
-# bins keep that room, and the datapath stays dense enough for 1.111 ns.
+# bins keep that room, and the datapath stays dense enough for 1.0 GHz.
 export PLACE_DENSITY = 0.60
 
 export PRE_IO_PLACEMENT_TCL  = $(DPU_HOOKS)/pins.tcl

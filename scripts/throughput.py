@@ -15,8 +15,8 @@ ROOT      = Path(__file__).resolve().parent.parent
 BENCH     = ROOT / "tb/dpu_tb.sv"
 CASE      = ROOT / "tests/cases/workload.txt"
 MODELS    = sorted((ROOT / "tb/models").glob("*.sv"))
-PERIOD_NS = 1.111
-CLOCK_MHZ = 900.0
+PERIOD_NS = 1.000
+CLOCK_MHZ = 1000.0
 FLOOR     = 1.0
 THREADS   = 2
 

@@ -14,11 +14,11 @@ macro_mw.fakeram_256x128 = 4.0 # per SRAM, for the drop analysis
 top_layer = "M7"               # M8 and M9 carry the chip's straps
 top_supply_layer = "M7"
 
-# Clocks: 900 MHz main, 200 MHz configuration, 100 MHz scan shift
+# Clocks: 1.0 GHz main, 200 MHz configuration, 100 MHz scan shift
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -33,24 +33,25 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets: each interface's figure holds for its inputs and outputs
+# Port budgets: each interface's figure holds for its inputs and outputs,
+# at the same share of the period as in the 900 MHz grade (45%, 40%, 50%)
 [[timing.port]]
 name = ["ld_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["cfg_*"]

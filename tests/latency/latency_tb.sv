@@ -31,7 +31,7 @@ module latency_tb;
   int results = 0;
   int worst = 0;
 
-  always #555 clk = ~clk;
+  always #500 clk = ~clk;
   always #2500 cfg_clk = ~cfg_clk;
 
   dpu u_dut (
