@@ -127,9 +127,12 @@ set_input_delay  {*}$cfg_arrival -min    0 [ports {scan_in[15]}]
 set_output_delay {*}$cfg_arrival -max 2000 [ports {scan_out[15]}]
 set_output_delay {*}$cfg_arrival -min    0 [ports {scan_out[15]}]
 
-# Scan enable in the flow only, with the shift mode's budget
+# Scan enable in the flow only. It switches only in shift mode, where
+# sign-off times it against the 10 ns clock, so here it gets the whole clk
+# period. At 1.0 GHz a 500 ps budget held repair on the 8,600-load net and
+# left the functional paths unrepaired.
 if {[info exists ::env(DPU_SCAN_EN_FREE)]} {
-    set_input_delay {*}$clk_arrival -max 500 [ports scan_en]
+    set_input_delay {*}$clk_arrival -max   0 [ports scan_en]
     set_input_delay {*}$clk_arrival -min   0 [ports scan_en]
 }
 

@@ -310,6 +310,10 @@ proc table {title header rows} {
 set args {-format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1}
 sta::parse_report_path_options report_checks args full 0
 
+set worst_count [expr {[info exists ::env(DPU_WORST_COUNT)] ? $::env(DPU_WORST_COUNT) : 10}]
+if {![string is integer -strict $worst_count] || $worst_count < 1} {
+    error "worst_paths.tcl: DPU_WORST_COUNT is $worst_count, not a count"
+}
 set sides [expr {$corner eq "slow" ? {max min} : {min}}]
 set header {group check slack start end "start unit" "end unit"}
 set tables {}
@@ -344,9 +348,9 @@ foreach side $sides {
     lappend tables [table "Worst $check path of each group at $corner_name:" $header $rows]
 
     set rows {}
-    set overall [worst_paths $side {} 10]
-    if {[llength $overall] < 10} {
-        lappend failures "$check: [llength $overall] constrained paths, not 10"
+    set overall [worst_paths $side {} $worst_count]
+    if {[llength $overall] < $worst_count} {
+        lappend failures "$check: [llength $overall] constrained paths, not $worst_count"
     }
     if {[llength $overall]} {
         lappend reports [full_report "$check at $corner_name, worst overall 1" [lindex $overall 0]]
@@ -355,7 +359,51 @@ foreach side $sides {
     foreach path $overall {
         lappend rows [lreplace [row [incr rank] $path] 0 0 $rank]
     }
-    lappend tables [table "Ten worst $check paths at $corner_name:" [lreplace $header 0 0 rank] $rows]
+    lappend tables [table "The $worst_count worst $check paths at $corner_name:" [lreplace $header 0 0 rank] $rows]
+
+    # Failing endpoints, each counted once, by the unit of its worst path's
+    # start and end and by each group that it belongs to
+    set failing [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set total 0.0
+    set by_end {}
+    set by_pair {}
+    foreach path $failing {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+        set start [unit_of [get_full_name [get_property $path startpoint]]]
+        set end   [unit_of [get_full_name [get_property $path endpoint]]]
+        dict incr by_end $end
+        dict incr by_pair "$start|$end"
+    }
+    set rows [list [list "all endpoints" [llength $failing] [format "%+.1f" $total]]]
+    foreach {group selection} $groups {
+        set args {}
+        foreach {key description objects} $selection {
+            lappend args $key $objects
+        }
+        if {[catch {find_timing_paths {*}$args -path_delay $side -slack_max 0 -group_path_count 1000000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint} found]} {
+            set found {}
+        }
+        set group_total 0.0
+        foreach path $found {
+            set group_total [expr {$group_total + [sta::time_sta_ui [$path slack]]}]
+        }
+        lappend rows [list $group [llength $found] [format "%+.1f" $group_total]]
+    }
+    lappend tables [table "Failing $check endpoints at $corner_name by group (an endpoint can lie in several groups):" \
+                        {group endpoints "total slack"} $rows]
+    set rows {}
+    foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $by_end] {
+        lappend rows [list $unit $count]
+    }
+    lappend tables [table "Failing $check endpoints at $corner_name by end unit:" {unit endpoints} $rows]
+    set rows {}
+    foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $by_pair] {
+        lappend rows [list {*}[split $pair |] $count]
+    }
+    lappend tables [table "Failing $check endpoints at $corner_name by start and end unit:" \
+                        {"start unit" "end unit" endpoints} $rows]
 }
 
 # ==============================================================================
