@@ -20,7 +20,12 @@ finished dot product to FP32, and an exponent-based error estimator (section
 save and restore accumulator state, so that up to 512 dot products can be
 interleaved.
 
-The block is one flat ASAP7 macro clocked at 900 MHz (1.111 ns). It has four
+The block is one flat ASAP7 macro clocked at 1.0 GHz (1.000 ns). This is the
+1.0 GHz grade of release 2.0, for chips that run the tile at that clock.
+Release 1.2 was closed at 900 MHz (1.111 ns) with the same function, ports,
+pins, SRAMs and outline. A block closed at 1.0 GHz also serves a 900 MHz
+chip, because hold does not depend on the period, so the repository carries
+one design and release 1.2 is rebuilt from its own commit. It has four
 ``LANES`` multiplier lanes. A 32-element row therefore takes ``BEATS = 32 /
 LANES`` = 8 cycles, called beats. The lane count is a parameter that can be 2
 or 4, and it is 4 in the hardened block (section 11).
@@ -32,8 +37,10 @@ the pipeline and the physical plan.
 2. Pipeline
 ===========
 
-The pipeline of one beat is shown below. Cycle 0 is the cycle in which the
-bank row and the register-file entries are addressed.
+The pipeline of one beat in release 1.2 is shown below. Cycle 0 is the cycle
+in which the bank row and the register-file entries are addressed. Cycle
+numbers in this document are those of release 1.2, and stages added for the
+1.0 GHz grade follow the rules of section 2.1.
 
 ========  ===============================================================
 cycle     stage
@@ -63,8 +70,36 @@ of the operands and of the row's start state only, and it does not depend on
 the idle cycles between rows or between operations.
 
 The latency from the operand read of the last beat of a row to ``res_valid``
-of its result is 14 cycles without contention, against the limit of 19. It is
-measured by the latency simulation (section 12).
+of its result must not exceed 19 cycles. It was 14 cycles without contention
+in release 1.2 (run R13). It is measured by the latency simulation (section
+12).
+
+2.1 Adding stages
+-----------------
+
+Stages can be added up to the latency limit. The three rules below keep the
+arithmetic and the port behaviour of release 1.2.
+
+The exponent look-ahead of 3 beats (section 3.4) and the overflow-raise
+distance of 4 adds (section 3.6) are part of the function. The reference
+model fixes both, and they decide which small terms are flushed. A stage is
+never added between a beat's exponent selection and its add. If the required
+exponent is split over two cycles, a data stage is also added between the
+pre-shift and the selection, so that the required exponent stays four
+cycles ahead of the selection and the add three cycles after it. The restore
+read and the start load move with the selection.
+
+The op queue's save-to-restore spacing (``SLOT_WAIT``) is derived from stage
+numbers that the op queue and the datapath share, so that a restore never
+reads a slot in the cycle of its save. The restore read stays two cycles
+before the selection. In release 1.2 the spacing is ``BEATS + 8``, which
+leaves two cycles to spare.
+
+The result port keeps its valid/ready behaviour at the pins, so
+``res_ready`` is not registered. The result FIFO's entries are enabled from
+the push side, and ``res_ready`` only advances the read pointer and reloads
+the output register. This takes ``res_ready`` off the entry clock gates'
+enables, which carried the worst path of release 1.2.
 
 3. Arithmetic
 =============
@@ -379,7 +414,7 @@ The block has two clocks, which are asynchronous to each other.
 ===========  ========  ========  =========================================
 clock        func      shift     domain
 ===========  ========  ========  =========================================
-``clk``      1.111 ns  10 ns     datapath, queues, configuration registers
+``clk``      1.000 ns  10 ns     datapath, queues, configuration registers
 ``cfg_clk``  5.0 ns    10 ns     register port
 ===========  ========  ========  =========================================
 
@@ -445,11 +480,11 @@ route. M8 and M9 belong to the chip.
 7.1 Placement by unit
 ---------------------
 
-The picture below shows the final placement of the run of record, each cell
-coloured by the unit that it belongs to (``scripts/placement_picture.py``,
-``make placement-picture``). Registers, clock gates and SRAMs are named by
-the RTL hierarchy. Synthesized logic and repair buffers take the unit of the
-cells that they drive.
+The picture below shows the final placement of release 1.2's run of record
+(R13), each cell coloured by the unit that it belongs to
+(``scripts/placement_picture.py``, ``make placement-picture``). Registers,
+clock gates and SRAMs are named by the RTL hierarchy. Synthesized logic and
+repair buffers take the unit of the cells that they drive.
 
 .. image:: img/dpu_units.png
 
@@ -503,30 +538,44 @@ model is abstract and typical-only, so the drop is an estimate.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
 cells and nets and 10% on the SRAMs, which have a typical view only. The
-clock uncertainty is 30 ps for setup and 8 ps for hold. Port delays count
-from the mean clock arrival at the registers, and every port is registered
-next to its pin. The budgets are given below.
+clock uncertainty is 30 ps for setup and 8 ps for hold. ``clk`` runs at
+1.000 ns in ``func``. Port delays count from the mean clock arrival at the
+registers, and every port is registered next to its pin.
 
-=============  ===========  =========  ====================================
-interface      clock        max delay  note
-=============  ===========  =========  ====================================
-operand load   ``clk``      500 ps     inputs and ``ld_ready``
-operation      ``clk``      445 ps     inputs and ``op_ready``
-result         ``clk``      555 ps     outputs and ``res_ready``
-register       ``cfg_clk``  2.0 ns     inputs and outputs
-scan chains    ``clk``      500 ps     chains 0 to 14, in ``func``
-scan chain 15  ``cfg_clk``  2.0 ns     in ``func``
-any (shift)    both         3.0 ns
-=============  ===========  =========  ====================================
+Each ``clk`` interface keeps the share of the period that it had in release
+1.2, because the chip's logic on both sides of the boundary is re-timed for
+the same clock. Its budget is that share of 1.000 ns. The register port, the
+scan ports and shift mode keep the budgets of release 1.2. The budgets are
+given below.
+
+=============  ===========  =====  =========  ===========  ========================
+interface      clock        share  max delay  release 1.2  note
+=============  ===========  =====  =========  ===========  ========================
+operand load   ``clk``      45%    450 ps     500 ps       inputs and ``ld_ready``
+operation      ``clk``      40%    400 ps     445 ps       inputs and ``op_ready``
+result         ``clk``      50%    500 ps     555 ps       outputs and ``res_ready``
+register       ``cfg_clk``  40%    2.0 ns     2.0 ns       inputs and outputs
+scan chains    ``clk``             500 ps     500 ps       chains 0 to 14, in ``func``
+scan chain 15  ``cfg_clk``  40%    2.0 ns     2.0 ns       in ``func``
+any (shift)    both         30%    3.0 ns     3.0 ns       every clock at 10 ns
+=============  ===========  =====  =========  ===========  ========================
 
 Minimum port delays are 0, so hold at the ports is met at FF without help
 from outside. The scan ports carry no data in ``func``, but they keep a
 budget so that their paths are constrained and repaired. The flow leaves
 ``scan_en`` free with a 500 ps budget, so that its net is buffered and the
 shift paths get hold repair, and the sign-off modes hold it by case analysis.
-``res_ready`` reaches the result queue's output enable through two gates,
-because a valid source must see ready at the transfer edge. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output
-drives 4 fF.
+``res_ready`` is not registered, because a valid source must see ready at
+the transfer edge, and it reaches only the result FIFO's read pointer and
+output register (section 2.1). Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+
+The mean ``clk`` arrival at the registers must stay within 8 ps of release
+1.2's, which was 299.8 ps at SS and 178.8 ps at FF (run R13). A chip built
+for release 1.2 balances its boundary flops to that arrival, and the
+smallest port hold margin at FF was +13.4 ps in R13, so a larger move can
+fail hold at the chip. If the arrival moves further, the integration notes
+give the difference that the chip must re-balance.
 
 Two internal paths are held to one cycle: the accumulate loop, and the
 register-file read from the address flop through the write-through bypass to
@@ -663,4 +712,15 @@ and must be at least 1.0.
 
 The project's own scripts measure the latency of section 2 with an internal
 probe, flush every scan chain in shift mode, and check in a four-state
-simulation that no control output is unknown after reset.
+simulation that no control output is unknown after reset. The latency
+simulation also issues a restore at the earliest cycle after the save of its
+slot, which covers the save-to-restore spacing of section 2.1.
+
+The look-ahead simulation covers the look-ahead and raise-distance rule of
+section 2.1. It runs rows generated by the reference model through the
+testbench on the RTL, with wide exponent spreads, flush boundaries, restores
+and overflow raises. For example, a row whose beat 0 is -2^-298 and whose
+beat 4 is a pair of products of 2^-176 with opposite signs gives
+``0x00000000`` with a look-ahead of 3 and ``0x80000000`` with 4. With a look-ahead of 4 the exponent rises one step
+earlier, so the small term is shifted instead of flushed and its sign
+survives.
