@@ -11,8 +11,9 @@ Powassan-DPU Integration Notes
 
 The ``dpu`` block is the FP32 dot-product engine of one compute tile. It is
 delivered as one flat ASAP7 macro with its own clock tree, power grid and
-six SRAMs, and it runs at 900 MHz on ``clk`` with a 200 MHz register port on
-``cfg_clk``. The chip places it as a black box from the views below.
+six SRAMs. It runs on ``clk`` at 900 MHz in release 1.2 and at 1.0 GHz in
+release 2.0, the 1.0 GHz grade, with a 200 MHz register port on ``cfg_clk``
+in both. The chip places it as a black box from the views below.
 
 ========================  ====================================================
 view                      contents
@@ -42,7 +43,9 @@ Figures marked R13 come from release 1.2's run of record, R13: one clean
 build of the frozen design from an empty build folder, to GDS, views and a
 full sign-off. Figures marked R09 come from release 1.1's run of record,
 R09, where R13's reports do not give them. The other figures are fixed by
-the specification.
+the specification. Release 2.0 has no run of record yet, so section 11 gives
+its figures as the specification's limits, and the measured figures of
+sections 2 to 10 are release 1.2's.
 
 2. Outline and pins
 ===================
@@ -86,12 +89,12 @@ pins                                edge   along the edge (um)   run
 
 The block has two clocks, which are asynchronous to each other.
 
-===========  ==========  ========  =============================================
-clock        functional  shift     domain
-===========  ==========  ========  =============================================
-``clk``      1.111 ns    10 ns     datapath, queues, configuration registers
-``cfg_clk``  5.0 ns      10 ns     register port
-===========  ==========  ========  =============================================
+===========  ===========  ===========  ======  =========================================
+clock        release 1.2  release 2.0  shift   domain
+===========  ===========  ===========  ======  =========================================
+``clk``      1.111 ns     1.000 ns     10 ns   datapath, queues, configuration registers
+``cfg_clk``  5.0 ns       5.0 ns       10 ns   register port
+===========  ===========  ===========  ======  =========================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, so the chip must clock the flops that talk to the block at that
@@ -141,8 +144,9 @@ mean by the difference in the driver's delay.
 4. Port timing
 ==============
 
-The chip may use the budget below
-for its own part of each path, counted from the mean clock arrival. The
+In release 1.2 the chip may use the budget below for its own part of each
+path, counted from the mean clock arrival. Release 2.0's budgets are given
+in section 11. The
 minimum port delay is 0 on every port, so the chip's inputs to the block
 may change at the mean arrival, and the block's outputs change no earlier.
 The block was closed with a ``BUFx2_ASAP7_75t_L`` driving every input and
@@ -303,12 +307,13 @@ chain    clock        cells  run
 
 The test controls are set as below.
 
-==========  ===========  =============  ===================
+==========  ===========  =============  ==================================
 mode        ``scan_en``  ``scan_mode``  clocks
-==========  ===========  =============  ===================
-functional  0            0              1.111 ns and 5.0 ns
+==========  ===========  =============  ==================================
+functional  0            0              1.111 ns (1.000 ns in release 2.0)
+                                        and 5.0 ns
 shift       1            1              10 ns each
-==========  ===========  =============  ===================
+==========  ===========  =============  ==================================
 
 ``scan_mode`` holds every asynchronous reset inactive. The reset flops keep
 their asynchronous reset and have a scan mux in front, because the ASAP7
@@ -410,3 +415,91 @@ shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
                           the clock as in shift. Another timer should be
                           checked for the same result.
 ========================  ===================================================
+
+11. The 1.0 GHz grade
+=====================
+
+Release 2.0 is the same block closed at 1.0 GHz, for chips that run the
+tile at that clock. Its function, ports and their behaviour at the pins,
+outline, pin positions, obstructions, M7 reservation, supply lines, SRAMs,
+register port and test mode are those of release 1.2. It also serves a
+900 MHz chip, because hold does not depend on the period. Release 2.0 has
+no run of record yet, so every figure in this section is a limit of the
+specification and none is a result.
+
+11.1 Port budgets
+-----------------
+
+The ``clk`` interfaces keep their share of the period, because the chip's
+logic on both sides of the boundary is re-timed for the same clock. The
+room that a budget leaves inside the block is the period less the budget
+and the 30 ps of setup uncertainty. The block's own part of each path must
+fit in it, from the mean clock arrival through the register's setup time on
+an input, and from the mean clock arrival to the pin on an output. The
+budgets and rooms of both releases are given below in ps.
+
+=============  ===========  =====  ==========  ========  ==========  ========
+interface      clock        share  budget 1.2  room 1.2  budget 2.0  room 2.0
+=============  ===========  =====  ==========  ========  ==========  ========
+operand load   ``clk``      45%    500         581       450         520
+operation      ``clk``      40%    445         636       400         570
+result         ``clk``      50%    555         526       500         470
+register port  ``cfg_clk``  40%    2000        2970      2000        2970
+scan chains    ``clk``             500         581       500         470
+scan chain 15  ``cfg_clk``  40%    2000        2970      2000        2970
+any (shift)    both         30%    3000        6970      3000        6970
+=============  ===========  =====  ==========  ========  ==========  ========
+
+The minimum port delay stays 0 on every port, and the hold uncertainty
+stays 8 ps. Hold at the ports does not depend on the period, but it does
+depend on the clock arrival (section 11.2).
+
+A 900 MHz chip built for release 1.2 keeps its budgets with release 2.0.
+The block's own part of the load, operation and result paths fits in 520,
+570 and 470 ps, which leaves the chip 561, 511 and 611 ps at 1.111 ns, more
+than release 1.2's 500, 445 and 555 ps.
+
+In release 2.0 ``res_ready`` reaches only the result FIFO's read pointer
+and output register, and no longer the enables of the FIFO's entry clock
+gates (specification, section 2.1). Its delay inside the block therefore differs from the figure of
+section 4, while its behaviour at the pins is unchanged.
+
+11.2 Changes for a chip that used release 1.2
+---------------------------------------------
+
+What changes and what stays for a chip that used release 1.2 is given
+below.
+
+===================  ==========================================================
+item                 release 2.0
+===================  ==========================================================
+``clk``              1.000 ns in functional mode; ``cfg_clk`` at 5.0 ns and
+                     shift mode at 10 ns unchanged
+port budgets         450, 400 and 500 ps on the operand load, operation and
+                     result interfaces; register port, scan and shift
+                     unchanged (section 11.1)
+LEF abstract         same outline, pins and obstructions, including the
+                     reserved M7 tracks and the supply lines
+Liberty models       same arcs, on the same pins and clocks, with new values
+mean ``clk``         within 8 ps of R13's 299.8 ps at SS and 178.8 ps at FF
+arrival              (aim)
+constraints          ``dpu_func_*.sdc`` at 1.000 ns with the new budgets
+power                dynamic power rises with the clock, so the workload
+                     figures of section 9.3 do not apply; the drop limit of
+                     2% per rail with 4 mW per SRAM is unchanged
+===================  ==========================================================
+
+The chip balances its boundary flops to the block's mean ``clk`` arrival.
+A later arrival in the block takes hold margin from the block's inputs, and
+an earlier one from the chip's flops that capture the block's outputs. R13's
+smallest port hold margin at FF is +13.4 ps, on the operand load, so a chip
+balanced to release 1.2 that took views with an arrival 14 ps later would
+fail hold on ``ld_valid`` by 0.6 ps. The arrival of release 2.0 is therefore
+held within 8 ps of R13's at SS and FF. If its run of record misses that
+aim, this section gives the difference, and the chip must re-balance its
+boundary flops by it.
+
+The chip takes every view of section 1 from release 2.0, built together by
+``make views`` from one run, and none from release 1.2. The view report
+(``make view-report``) compares the mean arrivals, the LEF's pins and
+obstructions and the Liberty arcs with a committed table of release 1.2.
