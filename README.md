@@ -1,9 +1,10 @@
 # Powassan-DPU dot-product engine
 
 `dpu` is the dot-product engine of one compute tile, hardened as one flat ASAP7
-macro at 900 MHz. Four FP32 multiplier lanes stream 32-element rows from four
-256x128 operand SRAMs against a vector held in a flop register file. The exact
-products are summed in an unnormalized adder tree and accumulated in an 82-bit
+macro. Release 1.2 runs at 900 MHz. Release 2.0 is the 1.0 GHz grade of the
+same block, and it also serves a 900 MHz chip. Four FP32 multiplier lanes
+stream 32-element rows from four 256x128 operand SRAMs against a vector held
+in a flop register file. The exact products are summed in an unnormalized adder tree and accumulated in an 82-bit
 base-16 pseudo-fixed-point accumulator with 16 guard bits. A normalizer rounds
 each dot product to FP32 and flags cancellation, and an exponent-based
 estimator reports an error bound. Two 256x128 partial-sum SRAMs hold up to 512
@@ -32,15 +33,38 @@ every other net's wires as obstructions and follows the route with a
 spacing repair (`runs/r11_eco_spacing.rst`); in R13, as in R11, it changed
 10 cells and 19 nets, the repair took two rounds and routed three
 neighbouring nets again, and sign-off's `routing` and `drc` checks found 0
-violations. RTL freeze is declared (commit `17a49e8`) and the outline is
-fixed.
+violations. Release 1.2's RTL freeze was declared at commit `17a49e8`, and
+the outline is fixed.
+
+**Release 2.0, the 1.0 GHz grade, is in progress on this branch and is not
+signed off.** Its clock and port budgets (1.000 ns; 0.450, 0.400 and
+0.500 ns) are in the specification, section 9, and what changes for the
+chip is in the integration notes, section 11.
+
+## Releases
+
+The releases are listed below. The repository holds branch main only, so
+each release is named by its commit.
+
+| release | grade | commit | run of record | verdict |
+|---|---|---|---|---|
+| 1.0 | 900 MHz | `103f281` | R08 | not signed off (SIGNOFF FAIL on slew) |
+| 1.1 | 900 MHz | `e7290aa` | R09 | signed off |
+| 1.2 | 900 MHz | `a6a97fe` | R13 | signed off |
+| 2.0 | 1.0 GHz | in progress | in progress | not signed off |
+
+A release is rebuilt by checking out its commit in a fresh clone, linking
+`build/` to a new, empty folder and running `make signoff`. R13 built
+commit `60dfb35`. Commit `a6a97fe` adds R13's records to it and changes
+documents only, and `make signoff` there on R13's build redid no stage and
+passed again with the record check (R13 record, section 8).
 
 ## Targets and results
 
-The figures below come from R13, the clean build of commit `60dfb35`, and
-its sign-off record `runs/signoff.csv`; every one of them equals R11's,
-the build that release 1.2's ECO was first proved on. The RTL is frozen at
-commit `6711c69` (unchanged since).
+The figures below are release 1.2's. They come from R13, the clean build of
+commit `60dfb35`, and its sign-off record `runs/signoff.csv`; every one of
+them equals R11's, the build that release 1.2's ECO was first proved on.
+Release 1.2's RTL is that of commit `6711c69`.
 Figures that rest on the SRAM's abstract, typical-only model (paths through
 the SRAMs, power, IR drop) are estimates.
 
@@ -160,15 +184,6 @@ the abstract in a top level.
 | Liberty timing model, SS and FF, early arcs (read with `read_liberty -min`) | `build/views/dpu_slow_min.lib`, `build/views/dpu_fast_min.lib` |
 | parasitics | `build/views/dpu.spef` |
 | constraints, functional and shift, per corner | `build/views/dpu_func_slow.sdc`, `dpu_func_fast.sdc`, `dpu_shift_slow.sdc`, `dpu_shift_fast.sdc` |
-
-Release 1.2 is tagged `v1.2`. R13 built commit `60dfb35` from an empty
-build and signed it off, `--release` included; the tagged commit adds
-R13's records to it and changes documents only (README, integration
-notes, run records); `make signoff` there on R13's build redid no stage
-and passed again with the record check (R13 record, section 8). Release 1.1
-is commit `e7290aa`, tagged `v1.1`, with the R09 records, and stays
-buildable from its tag. Release 1.0 (commit `103f281`, tag `v1.0`, R08)
-was not signed off.
 
 ## Using the repository
 
