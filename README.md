@@ -1,18 +1,18 @@
 # Powassan-DPU dot-product engine
 
-`dpu` is the dot-product engine of one compute tile, hardened as one flat ASAP7
-macro. Release 1.2 runs at 900 MHz. Release 2.0 is the 1.0 GHz grade of the
-same block, and it also serves a 900 MHz chip. Four FP32 multiplier lanes
+`dpu` is the dot-product engine of one compute tile, hardened as one flat
+ASAP7 macro. Release 1.2 runs at 900 MHz. Release 2.0 is the 1.0 GHz grade of
+the same block, and it also serves a 900 MHz chip. Four FP32 multiplier lanes
 stream 32-element rows from four 256x128 operand SRAMs against a vector held
-in a flop register file. The exact products are summed in an unnormalized adder tree and accumulated in an 82-bit
-base-16 pseudo-fixed-point accumulator with 16 guard bits. A normalizer rounds
-each dot product to FP32 and flags cancellation, and an exponent-based
-estimator reports an error bound. Two 256x128 partial-sum SRAMs hold up to 512
-interleaved dot products. The specification is [doc/spec.rst](doc/spec.rst),
-the ports, operations, registers and ordering rules are in
-[doc/interface.rst](doc/interface.rst), the chip team's notes are in
-[doc/integration.rst](doc/integration.rst), and the review record is in
-[doc/design_review.rst](doc/design_review.rst).
+in a flop register file. The exact products are summed in an unnormalized
+adder tree and accumulated in an 82-bit base-16 pseudo-fixed-point accumulator
+with 16 guard bits. A normalizer rounds each dot product to FP32 and flags
+cancellation, and an exponent-based estimator reports an error bound. Two
+256x128 partial-sum SRAMs hold up to 512 interleaved dot products. The
+specification is [doc/spec.rst](doc/spec.rst), the ports, operations,
+registers and ordering rules are in [doc/interface.rst](doc/interface.rst),
+the chip team's notes are in [doc/integration.rst](doc/integration.rst), and
+the review record is in [doc/design_review.rst](doc/design_review.rst).
 
 ![dpu after routing](doc/img/dpu_routed.png)
 
