@@ -880,6 +880,320 @@ def workload_case():
 
 
 # ==========================================================================
+# lookahead.txt
+# ==========================================================================
+
+# Look-ahead depth and overflow-raise distance that differ from the model's
+SCHEDULES = {
+    "look-ahead 2": (2, dm.RAISE_DISTANCE),
+    "look-ahead 4": (4, dm.RAISE_DISTANCE),
+    "raise distance 3": (dm.LOOK_AHEAD, 3),
+    "raise distance 5": (dm.LOOK_AHEAD, 5),
+}
+
+
+def chain_word(rows, vector, look_ahead=dm.LOOK_AHEAD, raise_distance=dm.RAISE_DISTANCE):
+    # Every row but the last saves, and the next one restores that state. The
+    # model reads both schedule constants at each row, so they are swapped for
+    # the run and always put back.
+    kept = dm.LOOK_AHEAD, dm.RAISE_DISTANCE
+    dm.LOOK_AHEAD, dm.RAISE_DISTANCE = look_ahead, raise_distance
+    try:
+        model = dm.DotProductUnit(LANES)
+        state = dm.SlotState()
+        for index, elements in enumerate(rows):
+            state = model.run_row(elements, vector, state)
+            if index < len(rows) - 1:
+                model.save(0, state)
+                state = model.restore(0)
+        return model.result_word(state, 0), model.stats
+    except dm.ModelError:
+        return None, None
+    finally:
+        dm.LOOK_AHEAD, dm.RAISE_DISTANCE = kept
+
+
+def told_apart(rows, vector):
+    # Schedules under which the chain gives another result word. A schedule
+    # that breaks the model's 82-bit range counts as not told apart.
+    word, _ = chain_word(rows, vector)
+    found = set()
+    for name, schedule in SCHEDULES.items():
+        other, _ = chain_word(rows, vector, *schedule)
+        if other is not None and other != word:
+            found.add(name)
+    return found
+
+
+def product_element(exponent, vector_word, sign, fraction):
+    # Element whose product with a normal vector entry has the exponent sum given
+    biased = exponent - (vector_word >> 23 & 0xFF)
+    assert 1 <= biased <= 254, exponent
+    return bits(sign, biased, fraction)
+
+
+def band(rng, required):
+    # Exponent sum of a product whose beat needs the required exponent given
+    return rng.randint(16 * required - 3, 16 * required + 12)
+
+
+def at(beat, lane):
+    return LANES * beat + lane
+
+
+class LookaheadPlan:
+
+    def __init__(self):
+        self.sections = []
+        self.told = {name: 0 for name in SCHEDULES}
+        self.total = 0
+
+    def section(self, title, vector):
+        self.sections.append((title, vector, []))
+
+    def add(self, rows, told=None):
+        _, vector, jobs = self.sections[-1]
+        if told is None:
+            told = told_apart(rows, vector)
+        jobs.append(rows)
+        self.total += 1
+        for name in told:
+            self.told[name] += 1
+
+    def pick(self, make, tries, wanted=frozenset(SCHEDULES), raises=False):
+        # First of several random rows or chains that tells a schedule apart
+        _, vector, _ = self.sections[-1]
+        chosen = None
+        while tries > 0 or chosen is None:
+            rows = make()
+            if rows is None:
+                continue
+            word, stats = chain_word(rows, vector)
+            if word is None or (raises and not stats["raise"]):
+                continue
+            tries -= 1
+            chosen, told = rows, told_apart(rows, vector)
+            if told & wanted:
+                break
+        self.add(chosen, told)
+
+    def write(self, case):
+        slot = 0
+        for title, vector, jobs in self.sections:
+            case.comment(title)
+            batches = [[]]
+            for rows in jobs:
+                if sum(map(len, batches[-1])) + len(rows) > dm.BANKS * dm.MATRIX_ROWS:
+                    batches.append([])
+                batches[-1].append(rows)
+
+            for number, batch in enumerate(batches):
+                flat = [elements for rows in batch for elements in rows]
+                for bank in range(dm.BANKS):
+                    part = flat[dm.MATRIX_ROWS * bank:dm.MATRIX_ROWS * (bank + 1)]
+                    if part:
+                        case.fill(bank, 0, part)
+                if number == 0:
+                    case.loadvec(vector)
+
+                # Single rows run together as one DOT per bank, chains row by row
+                position = 0
+                run = None
+                for rows in batch:
+                    bank, first_row = divmod(position, dm.MATRIX_ROWS)
+                    if len(rows) == 1 and run and run[0] == bank and run[1] + run[2] == first_row:
+                        run[2] += 1
+                    elif len(rows) == 1:
+                        if run:
+                            case.dot(*run)
+                        run = [bank, first_row, 1, slot]
+                    else:
+                        if run:
+                            case.dot(*run)
+                            run = None
+                        for index in range(len(rows)):
+                            here, row_index = divmod(position + index, dm.MATRIX_ROWS)
+                            case.dot(here, row_index, 1, slot, restore=index > 0,
+                                     save=index < len(rows) - 1)
+                    slot = (slot + 1) % dm.SLOTS
+                    position += len(rows)
+                if run:
+                    case.dot(*run)
+
+        # Case results against the chains run alone
+        expected = [chain_word(rows, vector)[0] for _, vector, jobs in self.sections
+                    for rows in jobs]
+        tagless = (1 << 39) - 1
+        assert [word & tagless for word in case.results] == expected
+
+
+def rise_row(rng, first, second, steps):
+    # Small terms in the first beat, a cancelling pair some steps higher in the second
+    elements = [ZERO] * dm.ELEMENTS
+    low = rng.randint(10, 23 - steps)
+    for lane in rng.sample(range(LANES), rng.choice((1, 1, 2))):
+        sign = int(rng.random() < 0.7)
+        elements[at(first, lane)] = product_element(band(rng, low), ONE, sign, rng.getrandbits(23))
+    large = product_element(band(rng, low + steps), ONE, 0, rng.getrandbits(23))
+    pair = rng.sample(range(LANES), 2)
+    elements[at(second, pair[0])] = large
+    elements[at(second, pair[1])] = negate(large)
+    return elements
+
+
+def restore_rows(rng, saved, beat, steps):
+    # The saved state is at E = 10; a cancelling pair some steps higher
+    elements = [ZERO] * dm.ELEMENTS
+    large = product_element(band(rng, 10 + steps), ONE, 0, rng.getrandbits(23))
+    pair = rng.sample(range(LANES), 2)
+    elements[at(beat, pair[0])] = large
+    elements[at(beat, pair[1])] = negate(large)
+    if rng.random() < 0.5:
+        lane = rng.choice([j for j in range(LANES) if j not in pair])
+        elements[at(beat, lane)] = product_element(band(rng, 10), ONE, 1, rng.getrandbits(23))
+    return [saved, elements]
+
+
+def overflow_rows(rng, vector):
+    # Products near 2^76 at E = 15 carry the sum past 2^79, the same products
+    # negated take it back, and small terms at 2^-40 show where E was raised.
+    large = product_element(252, vector, rng.getrandbits(1),
+                            rng.randint(0x680000, 0x7FFFFF))
+
+    def small():
+        return product_element(rng.randint(205, 215), vector, rng.getrandbits(1),
+                               rng.getrandbits(23))
+
+    elements = [ZERO] * dm.ELEMENTS
+    first = rng.choice((0, 0, 1))
+    lanes = rng.choice((3, 4))
+    beats = rng.choice((3, 3, 4)) if lanes == 4 else 4
+    for beat in range(first, first + beats):
+        for lane in range(lanes):
+            elements[at(beat, lane)] = large
+        if lanes == 3:
+            elements[at(beat, 3)] = small()
+
+    # Negated products from the next beat on, three or four to a beat
+    count = lanes * beats
+    index = at(first + beats, 0)
+    while count:
+        if index >= dm.ELEMENTS:
+            return None
+        if index % LANES != 3 or (count <= 4 and rng.random() < 0.5):
+            elements[index] = negate(large)
+            count -= 1
+        index += 1
+    for index in range(at(first + beats, 0), dm.ELEMENTS):
+        if elements[index] == ZERO and rng.random() < 0.7:
+            elements[index] = small()
+
+    # A product one step higher, so E rises and a raise may be withheld
+    index = at(rng.randint(first + beats - 1, 6), 3)
+    if rng.random() < 0.3 and elements[index] not in (large, negate(large)):
+        elements[index] = product_element(rng.randint(254, 262), vector, rng.getrandbits(1),
+                                          rng.getrandbits(23))
+    return [elements]
+
+
+def restart_rows(rng, vector):
+    # A saved sum just under 2^79 crosses it in the first adds of the next row
+    large = product_element(252, vector, 0, rng.randint(0x700000, 0x7FFFFF))
+    sign = rng.getrandbits(1)
+    if sign:
+        large = negate(large)
+    saved = [large] * 8 + [ZERO] * 24
+    elements = [ZERO] * dm.ELEMENTS
+    for lane in range(rng.choice((2, 3, 4))):
+        elements[at(0, lane)] = large
+    placed = sum(value == large for value in elements) + 8
+    index = 4
+    while placed:
+        if index % 4 != 3 or rng.random() < 0.5:
+            elements[index] = negate(large)
+            placed -= 1
+        index += 1
+        if index >= dm.ELEMENTS:
+            return None
+    for index in range(4, dm.ELEMENTS):
+        if elements[index] == ZERO and rng.random() < 0.6:
+            elements[index] = product_element(rng.randint(205, 215), vector, rng.getrandbits(1),
+                                              rng.getrandbits(23))
+    return [saved, elements]
+
+
+def spread_row(rng, low, high):
+    # Products of widely spread exponents, most with a negated partner
+    # elsewhere in the row, so that what the schedule truncates stays visible
+    elements = [ZERO] * dm.ELEMENTS
+    free = list(range(dm.ELEMENTS))
+    rng.shuffle(free)
+    for _ in range(rng.randint(2, 6)):
+        value = bits(rng.getrandbits(1), rng.randint(low, high), rng.getrandbits(23))
+        elements[free.pop()] = value
+        if rng.random() < 0.8:
+            elements[free.pop()] = negate(value)
+    return elements
+
+
+def lookahead_case():
+    rng = random.Random(808)
+    case = CaseWriter("lookahead.txt", "Look-ahead depth and overflow-raise distance")
+    plan = LookaheadPlan()
+
+    # Example of the look-ahead boundary: -2^-298 in beat 0 is flushed by
+    # the pair at 2^-176 in beat 4, so the row gives +0 and not -0.
+    tiny_vector = [MIN_SUB] * 16 + [pow2(-88)] * 16
+    example = row([negate(MIN_SUB), pow2(-88), negate(pow2(-88))], [0, 16, 17])
+    assert chain_word([example], tiny_vector)[0] & dm.MASK32 == ZERO
+    assert chain_word([example], tiny_vector, 4)[0] & dm.MASK32 == NZERO
+    plan.section("subnormal products against pairs three to five beats later", tiny_vector)
+    plan.add([example])
+    for beat in (3, 4, 5):
+        for power in (-92, -88, -84, -80):
+            for sign in (0, 1):
+                value = bits(sign, 0, rng.randint(1, 0x7FFFFF))
+                plan.add([row([value, pow2(power), negate(pow2(power))],
+                              [rng.randrange(4), 4 * beat, 4 * beat + 1])])
+
+    plan.section("rises of 2 to 5 steps up to four beats ahead, 1 to 6 at four beats", [ONE] * 32)
+    for first in range(7):
+        for second in range(first + 1, min(first + 4, 7) + 1):
+            near_edge = second - first == 4
+            for steps in range(1 if near_edge else 2, 7 if near_edge else 6):
+                plan.pick(lambda: [rise_row(rng, first, second, steps)], 8)
+
+    plan.section("restores at E = 10 against pairs 0 to 6 steps higher", [ONE] * 32)
+    saved = [row([product_element(band(rng, 10), ONE, sign, rng.getrandbits(23))], [5])
+             for sign in (1, 0)]
+    for beat in range(8):
+        for steps in range(7):
+            plan.pick(lambda: restore_rows(rng, rng.choice(saved), beat, steps), 8)
+
+    wide_vector = [bits(0, rng.randint(40, 200), rng.getrandbits(23)) for _ in range(32)]
+    plan.section("wide exponent spreads against ones", [ONE] * 32)
+    for _ in range(24):
+        plan.pick(lambda: [spread_row(rng, 1, 254)], 12)
+    plan.section("wide exponent spreads against a wide vector", wide_vector)
+    for _ in range(12):
+        plan.pick(lambda: [spread_row(rng, 40, 200)], 12)
+
+    full = [0x3FFFFFFF] * 32
+    plan.section("sums past 2^79 and back", full)
+    distances = {"raise distance 3", "raise distance 5"}
+    for _ in range(40):
+        plan.pick(lambda: overflow_rows(rng, full[0]), 8, distances, raises=True)
+    plan.section("restored sums that cross 2^79 in the first adds", full)
+    for _ in range(16):
+        plan.pick(lambda: restart_rows(rng, full[0]), 8, distances, raises=True)
+
+    plan.write(case)
+    for name, count in plan.told.items():
+        case.comment(f"{name}: {count} of {plan.total} results differ")
+    assert min(plan.told.values()) >= 10, plan.told
+    return case
+
+# ==========================================================================
 # Driver
 # ==========================================================================
 
@@ -891,6 +1205,7 @@ GENERATORS = [
     ("restore.txt", restore_case),
     ("interleave.txt", interleave_case),
     ("workload.txt", workload_case),
+    ("lookahead.txt", lookahead_case),
 ]
 
 
