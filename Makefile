@@ -35,7 +35,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
-        model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
+        model-test cases-check function reset-x latency lookahead scan-sim scan-sim-final own-checks ci \
         ci-layout ci-function eco-wires eco-spacing signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
@@ -252,10 +252,13 @@ reset-x: | build
 latency: | build
 	python3 scripts/latency_probe.py
 
+lookahead: | build
+	python3 scripts/lookahead_bench.py
+
 scan-sim: $(STAMPS)/global-place.done
 	python3 scripts/scan_shift_sim.py --results $(RESULTS)
 
-own-checks: reset-x latency scan-sim
+own-checks: reset-x latency lookahead scan-sim
 
 # Landing checks, as .ci/run calls them. The flow to global placement and the
 # simulations are independent, so they run side by side.
@@ -264,7 +267,7 @@ ci:
 
 ci-layout: ci-flow scan-sim early
 
-ci-function: model-test cases-check function reset-x latency
+ci-function: model-test cases-check function reset-x latency lookahead
 
 # The own checks run whatever the sign-off verdict, and the target fails if
 # any of them or the sign-off run failed.
@@ -352,7 +355,7 @@ signoff: views
 	$(MAKE) --no-print-directory regfile-slack || status=1; \
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory reset-x latency scan-sim scan-sim-final || status=1; \
+	$(MAKE) --no-print-directory reset-x latency lookahead scan-sim scan-sim-final || status=1; \
 	$(MAKE) --no-print-directory view-report views-sdc-check lef-trial || status=1; \
 	$(MAKE) --no-print-directory throughput reports ir-by-macro || status=1; \
 	exit $$status

@@ -664,3 +664,17 @@ and must be at least 1.0.
 The project's own scripts measure the latency of section 2 with an internal
 probe, flush every scan chain in shift mode, and check in a four-state
 simulation that no control output is unknown after reset.
+
+The look-ahead depth and the overflow-raise distance of section 3.4 decide
+which small terms are truncated or flushed, and few rows of the other cases
+depend on them. The case ``lookahead.txt`` therefore holds rows that the
+generator keeps because a look-ahead of two or four beats, or a raise three or
+five adds after the overflow test, would change their result. They cover:
+
+* rises of one to six steps up to four beats ahead, with the example of a
+  subnormal product four beats before a cancelling pair,
+* restores against rises of zero to six steps in every beat,
+* wide exponent spreads with cancelling partners,
+* sums that pass ``2^79`` within a row or from a restored state.
+
+The testbench runs these rows unchanged (``make lookahead``).

@@ -169,6 +169,13 @@ patch   = "tests/faults/latency_result_stages.patch"
 command = "python3 scripts/latency_probe.py"
 says    = "is above the limit of 19"
 
+# lookahead
+[[fault]]
+name    = "lookahead_four_beats"
+patch   = "tests/faults/lookahead_four.patch"
+command = "python3 scripts/lookahead_bench.py"
+says    = "does not end in BENCH PASS"
+
 # eco-wires
 [[fault]]
 name    = "held_net_rerouted"

@@ -185,12 +185,13 @@ run it. `build/` holds every generated file and is never committed.
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 30 min in R13 (37 min of it detailed routing on 14 threads, 11 min the ECO with its spacing repair, 13 min sign-off, 10 min own checks and reports; `runs/r13_run_of_record.rst`, section 2); R10 took 3 h 54 min on an earlier machine of the same kind |
 | `make eco-wires`, `eco-spacing`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
+| `make lookahead` | runs the rows of `tests/cases/lookahead.txt`, which tell the look-ahead depth and the overflow-raise distance apart, on the testbench in `build/lookahead` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
 
 The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
 `scripts/vt_share.tcl`, `scripts/report_regfile_slack.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/reset_x_check.py`,
-`scripts/latency_probe.py`, `scripts/view_report.py`,
+`scripts/latency_probe.py`, `scripts/lookahead_bench.py`, `scripts/view_report.py`,
 `scripts/eco_wire_diff.py` (with `scripts/wire_signatures.tcl`),
 `scripts/eco_spacing.tcl`,
 `scripts/views_sdc_check.tcl` and `scripts/lef_trial.tcl`. Each fails when a
