@@ -677,4 +677,7 @@ five adds after the overflow test, would change their result. They cover:
 * wide exponent spreads with cancelling partners,
 * sums that pass ``2^79`` within a row or from a restored state.
 
-The testbench runs these rows unchanged (``make lookahead``).
+The testbench runs these rows unchanged (``make lookahead``). The latency
+simulation also queues a restore of a slot directly behind the row that saves
+it, so that only the op queue's hold spaces the two, and checks the restored
+value.

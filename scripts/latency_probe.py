@@ -14,8 +14,9 @@ from pathlib import Path
 ROOT    = Path(__file__).resolve().parent.parent
 BENCH   = ROOT / "tests/latency/latency_tb.sv"
 MODELS  = sorted((ROOT / "tb/models").glob("*.sv"))
-LIMIT   = 19
-THREADS = 3
+LIMIT    = 19
+THREADS  = 3
+RESTORES = 2
 
 
 def fail(message):
@@ -71,7 +72,25 @@ def main():
     print(f"latency_cycles {latency}")
     if latency > LIMIT:
         fail(f"latency {latency} cycles is above the limit of {LIMIT}")
-    print(f"latency_probe: PASS {latency} cycles, limit {LIMIT}")
+
+    # Restores queued behind a save of the same slot
+    pairs = re.findall(r"^slot (\d+): save's last read at cycle (\d+), restore queued at cycle (\d+), "
+                       r"first read at cycle (\d+), spacing (\d+)$", log, re.M)
+    restored = re.findall(r"^restored value ([0-9a-f]{8}), expected ([0-9a-f]{8})$", log, re.M)
+    if len(pairs) != RESTORES or len(restored) != 1:
+        fail(f"simulation ended before the save and restore rows, see {work / 'sim.log'}")
+    for slot, saved, queued, read, spacing in pairs:
+        print(f"slot {slot}  save's last read at cycle {saved:>4}  restore queued at cycle {queued:>4}  "
+              f"first read at cycle {read:>4}  spacing {spacing}")
+        if int(queued) >= int(saved):
+            fail(f"the restore of slot {slot} was queued after the save's last read")
+    spacing = min(int(pair[4]) for pair in pairs)
+    print(f"restore_spacing_cycles {spacing}")
+    value, expected = restored[0]
+    if value != expected:
+        fail(f"restored value {value}, expected {expected}, with restores {spacing} cycles after the save")
+    print(f"latency_probe: PASS {latency} cycles, limit {LIMIT}; restored value {value} "
+          f"with restores {spacing} cycles after the save")
 
 
 if __name__ == "__main__":

@@ -169,6 +169,12 @@ patch   = "tests/faults/latency_result_stages.patch"
 command = "python3 scripts/latency_probe.py"
 says    = "is above the limit of 19"
 
+[[fault]]
+name    = "slot_wait_short"
+patch   = "tests/faults/slot_wait_short.patch"
+command = "python3 scripts/latency_probe.py"
+says    = "FAIL restored value"
+
 # lookahead
 [[fault]]
 name    = "lookahead_four_beats"

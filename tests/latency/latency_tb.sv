@@ -7,8 +7,12 @@
 
 module latency_tb;
 
-  localparam int          TIMEOUT = 400;
-  localparam logic [31:0] ONE     = 32'h3f80_0000;
+  localparam int          TIMEOUT  = 400;
+  localparam logic [31:0] ONE      = 32'h3f80_0000;
+  localparam int          SLOT     = 20;
+  localparam logic [31:0] RESTORED = 32'h42c0_0000;
+  localparam logic [2:0]  SAVE     = 3'b010;
+  localparam logic [2:0]  RESTORE  = 3'b100;
 
   logic         clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -30,6 +34,8 @@ module latency_tb;
   int starts [$];
   int results = 0;
   int worst = 0;
+  int save_read = -1;
+  int restores_queued [$];
 
   always #500 clk = ~clk;
   always #2500 cfg_clk = ~cfg_clk;
@@ -64,14 +70,18 @@ module latency_tb;
   // Probe
   // ===========================================================================
 
-  // Cycle 0 of the last beat of a row, when its bank and register-file read
-  // addresses are registered.
-  wire last_read = u_dut.u_op_queue.s0_valid && u_dut.u_op_queue.s0_last;
+  // Cycle 0 of the first and the last beat of a row, when its bank and
+  // register-file read addresses are registered. Rows that save give no result.
+  wire       first_read  = u_dut.u_op_queue.s0_valid && u_dut.u_op_queue.s0_first;
+  wire       last_read   = u_dut.u_op_queue.s0_valid && u_dut.u_op_queue.s0_last;
+  wire       row_save    = u_dut.u_op_queue.s0_fields.save;
+  wire       row_restore = u_dut.u_op_queue.s0_fields.restore;
+  wire [8:0] row_slot    = u_dut.u_op_queue.s0_fields.slot;
 
   // res_ready is held high, so every cycle with res_valid carries a new result.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (last_read) begin
+    if (last_read && !row_save) begin
       starts.push_back(cycle);
     end
     if (res_valid) begin
@@ -84,6 +94,29 @@ module latency_tb;
       $display("row read at cycle %0d, res_valid at cycle %0d, latency %0d, value %h",
                starts[0], cycle, cycle - starts[0], res_data[31:0]);
       void'(starts.pop_front());
+      if (res_data[47:39] == 9'(SLOT)) begin
+        $display("restored value %h, expected %h", res_data[31:0], RESTORED);
+      end
+    end
+  end
+
+  // Save to restore spacing on SLOT
+  always @(posedge clk) begin
+    if (op_valid && op_ready && op_data[63:60] == 4'h1 && op_data[47:39] == 9'(SLOT)
+        && op_data[38]) begin
+      restores_queued.push_back(cycle);
+    end
+    if (last_read && row_save && row_slot == 9'(SLOT)) begin
+      save_read <= cycle;
+    end
+    if (first_read && row_restore && row_slot == 9'(SLOT)) begin
+      if (save_read < 0 || restores_queued.size() == 0) begin
+        $display("restore of slot %0d without a save or an operation", SLOT);
+        $finish;
+      end
+      $display("slot %0d: save's last read at cycle %0d, restore queued at cycle %0d, first read at cycle %0d, spacing %0d",
+               SLOT, save_read, restores_queued[0], cycle, cycle - save_read);
+      void'(restores_queued.pop_front());
     end
   end
 
@@ -111,8 +144,8 @@ module latency_tb;
     ld_valid = 1'b0;
   endtask
 
-  function automatic logic [63:0] dot(int row, int count, int slot);
-    return {4'h1, 2'd0, 5'(row), 5'(count), 9'(slot), 3'b000, 5'd0, 31'd0};
+  function automatic logic [63:0] dot(int row, int count, int slot, logic [2:0] flags = 3'b000);
+    return {4'h1, 2'd0, 5'(row), 5'(count), 9'(slot), flags, 5'd0, 31'd0};
   endfunction
 
   task automatic wait_results(int total);
@@ -160,6 +193,13 @@ module latency_tb;
     send_op(dot(2, 0, 6));
     send_op(dot(0, 1, 7));
     wait_results(9);
+
+    // Three rows of ones on one slot, queued together, so that each restore
+    // waits only for the op queue's slot rule: 32.0 saved, 64.0 saved, 96.0
+    send_op(dot(0, 0, SLOT, SAVE));
+    send_op(dot(1, 0, SLOT, RESTORE | SAVE));
+    send_op(dot(2, 0, SLOT, RESTORE));
+    wait_results(10);
 
     if (starts.size() != 0) begin
       $display("%0d rows without a result", starts.size());
