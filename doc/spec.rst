@@ -667,9 +667,11 @@ simulation that no control output is unknown after reset.
 
 The look-ahead depth and the overflow-raise distance of section 3.4 decide
 which small terms are truncated or flushed, and few rows of the other cases
-depend on them. The case ``lookahead.txt`` therefore holds rows that the
-generator keeps because a look-ahead of two or four beats, or a raise three or
-five adds after the overflow test, would change their result. They cover:
+depend on them. The case ``lookahead.txt`` therefore holds rows at the edges
+of the schedule. At each point the generator tries several random rows and
+keeps the first whose result would change with a look-ahead of two or four
+beats, or with a raise three or five adds after the overflow test. The rows
+cover:
 
 * rises of one to six steps up to four beats ahead, with the example of a
   subnormal product four beats before a cancelling pair,
