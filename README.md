@@ -179,7 +179,7 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 30 min in R13 (37 min of it detailed routing on 14 threads, 11 min the ECO with its spacing repair, 13 min sign-off, 10 min own checks and reports; `runs/r13_run_of_record.rst`, section 2); R10 took 3 h 54 min on an earlier machine of the same kind |
