@@ -1,6 +1,7 @@
 {
   "top": "dpu",
   "files": [
+    "rtl/dpu_stages.sv",
     "rtl/sram_256x128.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",

@@ -28,6 +28,8 @@ module dot_path #(
   output logic                busy
 );
 
+  import dpu_stages::*;
+
   typedef struct packed {
     logic       first;
     logic       last;
@@ -168,7 +170,7 @@ module dot_path #(
     .beat_last    (beat_last),
     .lane_exp     (lane_exp),
     .lane_finite  (lane_finite),
-    .restore_s6   (stage_ctl[6].restore),
+    .restore_s6   (stage_ctl[STAGE_SELECT].restore),
     .restored_exp (restored_exp),
     .acc_top      (acc_value[81:79]),
     .acc_exp      (acc_exp),
@@ -260,20 +262,20 @@ module dot_path #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_req      (stage_valid[3] & stage_ctl[3].first & stage_ctl[3].restore),
-    .read_slot     (stage_ctl[3].slot),
-    .read_take     (stage_valid[5] & stage_ctl[5].first & stage_ctl[5].restore),
-    .read_bank     (stage_ctl[5].slot[0]),
+    .read_req      (stage_valid[STAGE_READ] & stage_ctl[STAGE_READ].first & stage_ctl[STAGE_READ].restore),
+    .read_slot     (stage_ctl[STAGE_READ].slot),
+    .read_take     (stage_valid[STAGE_TAKE] & stage_ctl[STAGE_TAKE].first & stage_ctl[STAGE_TAKE].restore),
+    .read_bank     (stage_ctl[STAGE_TAKE].slot[0]),
     .restored_exp  (restored_exp),
-    .start_load    (stage_valid[7] & stage_ctl[7].first),
-    .start_restore (stage_ctl[7].restore),
+    .start_load    (stage_valid[STAGE_START] & stage_ctl[STAGE_START].first),
+    .start_restore (stage_ctl[STAGE_START].restore),
     .start_steps   (start_steps),
     .start_value   (start_value),
     .start_flags   (start_flags),
     .start_mant    (start_mant),
     .start_exp     (start_exp),
-    .save_req      (stage_valid[10] & stage_ctl[10].last & stage_ctl[10].save),
-    .save_slot     (stage_ctl[10].slot),
+    .save_req      (stage_valid[STAGE_SAVE] & stage_ctl[STAGE_SAVE].last & stage_ctl[STAGE_SAVE].save),
+    .save_slot     (stage_ctl[STAGE_SAVE].slot),
     .acc_value     (acc_value),
     .acc_exp       (acc_exp),
     .acc_flags     (acc_flags),

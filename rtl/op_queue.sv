@@ -67,11 +67,20 @@ module op_queue #(
   localparam int LQ_DEPTH = 4;
   localparam int CREDITS  = 8;
 
-  // A row that restores a slot starts at least BEATS + 9 cycles after the
-  // last row that saved it. At one row every BEATS cycles, two save records
-  // cover that window for both lane counts.
-  localparam int RECORDS   = 2;
-  localparam int SLOT_WAIT = BEATS + 8;
+  // Slot spacing, in cycles from each row's transfer. The save request comes
+  // at STAGE_SAVE of the saving row's last beat and is written at most
+  // SAVE_WRITE_LAST cycles later. The restore read request comes at
+  // STAGE_READ of the restoring row's first beat. A restoring row transfers
+  // at least SLOT_WAIT + 1 cycles after the saving row, so its read request
+  // follows the last cycle in which the save can be written. This gives
+  // BEATS + 8. A read request one cycle after the save request would already
+  // find the saved state, because restores are a row apart and a save waits
+  // at most once, so two of these cycles are margin. At one row every BEATS
+  // cycles, two save records cover the window for both lane counts.
+  localparam int SAVE_CYCLE = dpu_stages::TRANSFER_TO_BEAT + dpu_stages::STAGE_SAVE - dpu_stages::STAGE_BEAT + BEATS - 1;
+  localparam int READ_CYCLE = dpu_stages::TRANSFER_TO_BEAT + dpu_stages::STAGE_READ - dpu_stages::STAGE_BEAT;
+  localparam int SLOT_WAIT  = SAVE_CYCLE + dpu_stages::SAVE_WRITE_LAST - READ_CYCLE;
+  localparam int RECORDS    = 2;
 
   localparam logic [3:0]           OP_DOT     = 4'h1;
   localparam logic [3:0]           OP_FILL    = 4'h2;
