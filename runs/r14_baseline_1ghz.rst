@@ -18,7 +18,7 @@ at the project's thread counts. Its ECO lines equal R13's::
 
 The routed and extracted final database was then timed in sign-off's
 functional mode, one session per corner, by ``scripts/worst_paths.tcl`` of
-commit ``b413974`` with the constraints of commit ``27ac77e``::
+commit ``27ac77e``, with the constraints of the same commit::
 
     make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/orfs \
         DPU_DB=6_final.odb DPU_SPEF=$PWD/build/orfs/results/asap7/dpu/base/6_final.spef \
