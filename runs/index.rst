@@ -12,7 +12,10 @@ setup at SS and hold is the worst hold slack at FF, in ps. Overflow is the
 global-route overflow and DRC the detailed-route violation count. Area is the
 standard-cell area in um2 without the SRAMs. Figures after placement use
 estimated wires. R06's, R08's to R11's and R13's timing figures are sign-off's, on extracted
-wires; R06's worst hold at any corner is -12.2 ps, at SS.
+wires; R06's worst hold at any corner is -12.2 ps, at SS. From R14 on the clock is 1.000 ns.
+R14 is R13's database timed by the worst-paths report in sign-off's functional mode. R15's
+and R16's figures are that mode's on the flow's estimated wires, and their area is the flow's
+design area less the six SRAMs, which counts the tap cells.
 
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
 run  change               stage reached        WNS    TNS      hold   overflow  DRC     area
@@ -30,4 +33,7 @@ R10  held-wire ECO        GDS, sign-off FAIL   +37.5  0        +10.4  0         
 R11  ECO spacing repair   GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
 R12  clean rebuild        route pass 1 (OOM)   n/a    n/a      n/a    0         14,577  n/a
 R13  run of record        GDS, full sign-off   +37.5  0        +10.4  0         0       7,822
+R14  1.2 timed at 1 GHz   GDS, re-timed        -31.7  -499.2   +10.4  0         0       7,822
+R15  1 GHz constraints    clock tree           -12.3  -34.5    n/a    n/a       n/a     7,419
+R16  scan_en budget       global route         0      0        n/a    0         n/a     8,070
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
