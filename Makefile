@@ -35,7 +35,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
-        model-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
+        model-test views-test cases-check function reset-x latency scan-sim scan-sim-final own-checks ci \
         ci-layout ci-function eco-wires eco-spacing signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
@@ -239,6 +239,9 @@ ci-flow: check-floorplan vt-share
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
+views-test:
+	python3 -m pytest -q -p no:cacheprovider tests/views
+
 cases-check:
 	python3 model/gen_cases.py --check
 
@@ -264,7 +267,7 @@ ci:
 
 ci-layout: ci-flow scan-sim early
 
-ci-function: model-test cases-check function reset-x latency
+ci-function: model-test views-test cases-check function reset-x latency
 
 # The own checks run whatever the sign-off verdict, and the target fails if
 # any of them or the sign-off run failed.
