@@ -17,6 +17,8 @@ from pathlib import Path
 
 import numpy as np
 
+import lef_pin_table
+
 ROOT = Path(__file__).resolve().parent.parent
 
 parser = argparse.ArgumentParser()
@@ -32,6 +34,8 @@ parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
 parser.add_argument("--tracks-def", help="read the M7 tracks from this DEF instead of make_tracks.tcl")
 parser.add_argument("--signoff-report", default=str(ROOT / "build/signoff/dpu/report.json"),
                     help="sign-off report that gives the mean clock arrival per corner")
+parser.add_argument("--release-table", default=str(ROOT / "doc/handoff/release_1_2_views.txt"),
+                    help="release 1.2's table of pins, obstructions and arcs (lef_pin_table.py)")
 parser.add_argument("--out", default=str(ROOT / "build/view_report/view_report.txt"))
 args = parser.parse_args()
 
@@ -1019,5 +1023,52 @@ for corner in lib_paths:
     if unmatched:
         groups_text = ", ".join(sorted({re.sub(r"\[\d+\]$", "[*]", p) for p in unmatched}))
         say(f"  Ports with a model margin but no sign-off path: {len(unmatched)} ({groups_text})")
+
+# ==============================================================================
+# Drop-in against release 1.2
+# ==============================================================================
+
+title("4. Drop-in against release 1.2")
+
+# Mean clk arrival at the registers in release 1.2's run of record, R13, in ps.
+# The chip balances its boundary flops to it.
+RELEASE_ARRIVAL = {"slow": 299.8, "fast": 178.8}
+ARRIVAL_TOLERANCE = 8.0
+SHOWN = 20
+
+table_path = Path(args.release_table)
+table_lib_paths = {"slow": lib_paths["slow"], "slow_min": min_lib_paths["slow"],
+                   "fast": lib_paths["fast"], "fast_min": min_lib_paths["fast"]}
+try:
+    reference = lef_pin_table.read_table(table_path)
+    current = lef_pin_table.view_lines(lef_path, table_lib_paths, Path(args.platform) / "lef/asap7_tech_1x_201209.lef")
+    differences, unjudged = lef_pin_table.compare(reference, current)
+except lef_pin_table.TableError as error:
+    stop(str(error))
+
+say(f"Views against release 1.2's table {table_path}:")
+items = lef_pin_table.grouped(reference)
+for kind, found in differences.items():
+    count = sum(1 for key in items if key[0] == kind)
+    check(not found, f"{lef_pin_table.KIND_TITLES[kind]}: {len(found)} of {count} differ from release 1.2"
+          + (f" ({found[0]}{' ...' if len(found) > 1 else ''})" if found else ""))
+    for text in found[:SHOWN]:
+        say(f"        {text}")
+    if len(found) > SHOWN:
+        say(f"        and {len(found) - SHOWN} more")
+judged = " and ".join(lef_pin_table.JUDGED_LAYER_TYPES).lower()
+say(f"  Obstructions on layers other than {judged} layers are not judged: {len(unjudged)} differ")
+for text in unjudged[:SHOWN]:
+    say(f"        {text}")
+
+say()
+say(f"Mean clk arrival at the registers against release 1.2's run of record R13, within {ARRIVAL_TOLERANCE:g} ps:")
+if "clk" not in sdc["clocks"]:
+    stop(f"{args.sdc}: no clock clk")
+for corner, released in RELEASE_ARRIVAL.items():
+    difference = arrival[("clk", corner)] - released
+    check(abs(difference) <= ARRIVAL_TOLERANCE,
+          f"{corner_names[corner]} clk mean arrival {arrival[('clk', corner)]:.1f} ps, release 1.2 {released:.1f} ps, "
+          f"difference {difference:+.1f} ps")
 
 finish(0)

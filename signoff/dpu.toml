@@ -194,6 +194,22 @@ says    = "where the model leaves more margin than sign-off"
 release = true
 needs   = ["build/views/dpu_fast.lib", "build/views/dpu_fast_min.lib", "build/views/dpu_slow.lib", "build/views/dpu_slow_min.lib", "build/views/dpu.lef", "build/reports/signoff/report.json", "build/reports/signoff/timing/func/SS/sta.tsv", "build/reports/signoff/timing/func/FF/sta.tsv"]
 
+[[fault]]
+name    = "lef_pin_moved"
+build   = "python3 tests/faults/move_lef_pin.py build/views/dpu.lef --pin clk --distance 0.192"
+command = "bash -c 'mkdir -p build/reports && python3 scripts/view_report.py --signoff-report build/reports/signoff/report.json --out build/reports/view_report.txt'"
+says    = "differ from release 1.2 (pin clk:"
+release = true
+needs   = ["build/views/dpu_fast.lib", "build/views/dpu_fast_min.lib", "build/views/dpu_slow.lib", "build/views/dpu_slow_min.lib", "build/views/dpu.lef", "build/reports/signoff/report.json", "build/reports/signoff/timing/func/SS/sta.tsv", "build/reports/signoff/timing/func/FF/sta.tsv"]
+
+[[fault]]
+name    = "clk_arrival_moved"
+build   = "python3 tests/faults/shift_clock_arrival.py build/reports/signoff/report.json --corner FF --ps 9"
+command = "bash -c 'mkdir -p build/reports && python3 scripts/view_report.py --signoff-report build/reports/signoff/report.json --out build/reports/view_report.txt'"
+says    = "FAIL  FF clk mean arrival"
+release = true
+needs   = ["build/views/dpu_fast.lib", "build/views/dpu_fast_min.lib", "build/views/dpu_slow.lib", "build/views/dpu_slow_min.lib", "build/views/dpu.lef", "build/reports/signoff/report.json", "build/reports/signoff/timing/func/SS/sta.tsv", "build/reports/signoff/timing/func/FF/sta.tsv"]
+
 # views-sdc-check
 [[fault]]
 name    = "handoff_sdc_sources_helper"
