@@ -146,7 +146,19 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 `make views` builds the views below from the final database. They are
 built, never committed. `scripts/view_report.py` (`make view-report`)
 holds them to the outline, the reserved M7 tracks, the pin edges, and each
-interface's margin against sign-off's. `scripts/views_sdc_check.tcl`
+interface's margin against sign-off's. It also holds them to release 1.2,
+so that they drop into a chip built for its views. The outline, the layer
+and rectangle of every pin, the obstructions on routing layers, and the
+Liberty cell, ports and arcs must equal those in
+`doc/handoff/release_1_2_views.txt`, and the mean `clk` arrival at the
+registers must lie within 8 ps of R13's (299.8 ps at SS, 178.8 ps at FF),
+because the chip balances its boundary flops to it. The abstract writer
+copies the cells' implant shapes into the obstructions, so those layers
+follow the placement and are listed but not judged. The table was written
+by `scripts/lef_pin_table.py` from the views that `make views` built at
+tag `v1.2`, whose sign-off timing gave R13's worst setup and hold slack and
+mean arrivals. It lies with the documents because it records the interface
+that such chips rely on. `scripts/views_sdc_check.tcl`
 (`make views-sdc-check`) times the constraints in plain `sta` with the
 kit's Liberty only, and `scripts/lef_trial.tcl` (`make lef-trial`) routes
 the abstract in a top level.
@@ -179,7 +191,7 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset and latency on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 30 min in R13 (37 min of it detailed routing on 14 threads, 11 min the ECO with its spacing repair, 13 min sign-off, 10 min own checks and reports; `runs/r13_run_of_record.rst`, section 2); R10 took 3 h 54 min on an earlier machine of the same kind |
@@ -214,5 +226,5 @@ array of structures).
 | flow/ | ORFS configuration, margins and hook scripts |
 | scripts/ | own checks and reports |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, integration notes, review record |
+| doc/ | specification, interface, integration notes, review record, release 1.2's view table |
 | runs/ | run table and run records |
