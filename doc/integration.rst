@@ -459,10 +459,9 @@ The block's own part of the load, operation and result paths fits in 520,
 570 and 470 ps, which leaves the chip 561, 511 and 611 ps at 1.111 ns, more
 than release 1.2's 500, 445 and 555 ps.
 
-In release 2.0 ``res_ready`` reaches only the result FIFO's read pointer
-and output register, and no longer the enables of the FIFO's entry clock
-gates (specification, section 2.1). Its delay inside the block therefore differs from the figure of
-section 4, while its behaviour at the pins is unchanged.
+In release 2.0 ``res_ready`` still reaches the enables of the result FIFO's
+entry clock gates, as in section 4, because cell choice closed that path at
+1.0 GHz, and its behaviour at the pins is unchanged.
 
 11.2 Changes for a chip that used release 1.2
 ---------------------------------------------

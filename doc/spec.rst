@@ -37,10 +37,10 @@ the pipeline and the physical plan.
 2. Pipeline
 ===========
 
-The pipeline of one beat in release 1.2 is shown below. Cycle 0 is the cycle
-in which the bank row and the register-file entries are addressed. Cycle
-numbers in this document are those of release 1.2, and stages added for the
-1.0 GHz grade follow the rules of section 2.1.
+The pipeline of one beat is shown below. Cycle 0 is the cycle in which the
+bank row and the register-file entries are addressed. The 1.0 GHz grade
+closed with the pipeline of release 1.2, so no stage was added. Any stage
+added later follows the rules of section 2.1.
 
 ========  ===============================================================
 cycle     stage
@@ -70,9 +70,8 @@ of the operands and of the row's start state only, and it does not depend on
 the idle cycles between rows or between operations.
 
 The latency from the operand read of the last beat of a row to ``res_valid``
-of its result must not exceed 19 cycles. It was 14 cycles without contention
-in release 1.2 (run R13). It is measured by the latency simulation (section
-12).
+of its result must not exceed 19 cycles. It is 14 cycles without contention,
+as measured by the latency simulation (section 12).
 
 2.1 Adding stages
 -----------------
@@ -89,17 +88,25 @@ pre-shift and the selection, so that the required exponent stays four
 cycles ahead of the selection and the add three cycles after it. The restore
 read and the start load move with the selection.
 
-The op queue's save-to-restore spacing (``SLOT_WAIT``) is derived from stage
-numbers that the op queue and the datapath share, so that a restore never
-reads a slot in the cycle of its save. The restore read stays two cycles
-before the selection. In release 1.2 the spacing is ``BEATS + 8``, which
-leaves two cycles to spare.
+The op queue's save-to-restore spacing (``SLOT_WAIT``) is derived from the
+stage numbers that the op queue and the datapath share (package
+``dpu_stages``), so that a restore never reads a slot in the cycle of its
+save. The restore read request stays three cycles before the selection, and
+the restored state is taken one cycle before it. Counted from
+the transfer of each row, the save request of the last beat comes at cycle
+``4 + (10 - 2) + BEATS - 1`` and is written at most two cycles later, and
+the restore read request comes at cycle ``4 + (3 - 2)``. A restoring row
+transfers at least ``SLOT_WAIT + 1`` cycles after the saving row, which
+gives ``SLOT_WAIT = BEATS + 8`` (16 cycles), as in release 1.2. A read one
+cycle after the save request would already find the saved state, so two of
+these cycles are margin.
 
 The result port keeps its valid/ready behaviour at the pins, so
-``res_ready`` is not registered. The result FIFO's entries are enabled from
-the push side, and ``res_ready`` only advances the read pointer and reloads
-the output register. This takes ``res_ready`` off the entry clock gates'
-enables, which carried the worst path of release 1.2.
+``res_ready`` is not registered. If its path into the result FIFO's entry
+clock-gate enables limits the clock, the entries are enabled from the push
+side instead, and ``res_ready`` only advances the read pointer and reloads
+the output register. That path carried the worst slack of release 1.2, and
+at 1.0 GHz it is closed by cell choice, so the FIFO is unchanged.
 
 3. Arithmetic
 =============
