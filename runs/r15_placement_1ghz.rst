@@ -88,5 +88,7 @@ median register clock arrival (ps)      335.2        353.4
 Cell choice alone closes the 1.0 GHz grade at placement and global route,
 with the SLVT share far inside its limit. No RTL change was asked for by
 these reports, and the run to the routed database follows with release
-1.2's RTL. The functional-mode figures came from a session of the lead
-timing script on the stage databases, not from the flow's own report.
+1.2's RTL. The functional-mode figures came from an OpenROAD session that
+read each stage's database with the platform's wire estimates, the
+functional constraints and on-chip variation, not from the flow's own
+report.
