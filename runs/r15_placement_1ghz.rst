@@ -72,15 +72,15 @@ release 1.2 at the same stage.
 
 The table below compares the two runs after the clock tree.
 
-======================================  ===========  ===========
-figure after the tree                   R15          R16
-======================================  ===========  ===========
-failing endpoints found by repair       1,494        14
-flow view, WNS / TNS (ps)               -28.8 / -273  0 / 0
+======================================  =============  ===========
+figure after the tree                   R15            R16
+======================================  =============  ===========
+failing endpoints found by repair       1,494          14
+flow view, WNS / TNS (ps)               -28.8 / -273   0 / 0
 functional mode, WNS / TNS (ps)         -12.3 / -34.5  -5.1 / -9.3
-functional mode, failing endpoints      7            2
-median register clock arrival (ps)      335.2        353.4
-======================================  ===========  ===========
+functional mode, failing endpoints      7              2
+median register clock arrival (ps)      335.2          353.4
+======================================  =============  ===========
 
 4. Outcome
 ==========
