@@ -28,17 +28,17 @@ sign-off's ``routing`` check and failed.
 2. Probes
 =========
 
-===  ===========================================  ===============  =========  ==============================
-try  held nets, and what was routed again          keep-outs        route      markers after
-===  ===========================================  ===============  =========  ==============================
-a1   special wires; the 4 ECO nets of the markers  5, at markers    77 s       2 (``_23749_`` one track down)
-a2   special wires; ``_23749_``                     7, at markers    962 s      5, all on ``_23749_``
-b    special wires; the ECO's 19 nets (full ECO)    119,084          stopped    router at 91 after 5 passes
-c    obstructions; the 4 ECO nets of the markers   none             128 s      2
-d1   obstructions; the 2 ECO nets of c's markers   2, at markers    81 s       1 (``_23749_`` one track down)
-d2   obstructions; ``_23749_``                      3, at markers    564 s      4; the router ended at 10
-e    obstructions; both nets of c's 2 markers      none             91 s       1 new (``_25854_``, ``net4816``)
-===  ===========================================  ===============  =========  ==============================
+===  ============================================  =============  =======  ================================
+try  held nets, and what was routed again          keep-outs      route    markers after
+===  ============================================  =============  =======  ================================
+a1   special wires; the 4 ECO nets of the markers  5, at markers  77 s     2 (``_23749_`` one track down)
+a2   special wires; ``_23749_``                    7, at markers  962 s    5, all on ``_23749_``
+b    special wires; the ECO's 19 nets (full ECO)   119,084        stopped  router at 91 after 5 passes
+c    obstructions; the 4 ECO nets of the markers   none           128 s    2
+d1   obstructions; the 2 ECO nets of c's markers   2, at markers  81 s     1 (``_23749_`` one track down)
+d2   obstructions; ``_23749_``                     3, at markers  564 s    4; the router ended at 10
+e    obstructions; both nets of c's 2 markers      none           91 s     1 new (``_25854_``, ``net4816``)
+===  ============================================  =============  =======  ================================
 
 - a: a keep-out (an obstruction over the marker's box grown by 5 nm)
   moved ``_23749_``'s access to pin A2 of ``_60219_`` by one M2 track,
