@@ -193,7 +193,7 @@ coverage.
        the model with wide exponent spreads, flush boundaries, restores and
        overflow raises, run through the held testbench, unchanged, on the
        new RTL; seen to fail on a planted look-ahead of 4 (fault
-       ``lookahead_four``)
+       ``lookahead_four_beats``)
    * - G2
      - ``SLOT_WAIT`` is a fixed count, ``BEATS + 8``, with two cycles to
        spare. Three stages added ahead of the selection, with the restore
@@ -202,8 +202,8 @@ coverage.
        before the save.
      - medium
      - ``SLOT_WAIT`` is derived from stage numbers that the op queue and
-       the datapath share. The restore read stays two cycles before the
-       selection.
+       the datapath share. The restore read request stays three cycles
+       before the selection.
      - ``make latency``: a restore issued at the earliest cycle after the
        save of its slot; seen to fail with a shortened ``SLOT_WAIT`` (fault
        ``slot_wait_short``)
