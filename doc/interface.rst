@@ -20,7 +20,7 @@ The ports are listed below.
 ==================  =====  ======  =====================================
 port                dir    width   function
 ==================  =====  ======  =====================================
-``clk``             in     1       main clock, 900 MHz
+``clk``             in     1       main clock, 1.0 GHz (900 MHz in release 1.2)
 ``rst_n``           in     1       ``clk`` domain reset, active low
 ``ld_valid``        in     1       operand load word valid
 ``ld_ready``        out    1       operand load word accepted
