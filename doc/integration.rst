@@ -11,9 +11,10 @@ Powassan-DPU Integration Notes
 
 The ``dpu`` block is the FP32 dot-product engine of one compute tile. It is
 delivered as one flat ASAP7 macro with its own clock tree, power grid and
-six SRAMs. It runs on ``clk`` at 900 MHz in release 1.2 and at 1.0 GHz in
-release 2.0, the 1.0 GHz grade, with a 200 MHz register port on ``cfg_clk``
-in both. The chip places it as a black box from the views below.
+six SRAMs. Release 2.0, the 1.0 GHz grade, runs on ``clk`` at 1.0 GHz with a
+200 MHz register port on ``cfg_clk``. It also serves a 900 MHz chip built
+for release 1.2 (section 11). The chip places it as a black box from the
+views below.
 
 ========================  ====================================================
 view                      contents
@@ -39,13 +40,12 @@ the final database, one file for each mode and corner, with every port
 delay given as a number from the clock's edge. They read in a plain timer
 with the views, the kit's Liberty and the SRAM's, and need nothing else.
 
-Figures marked R13 come from release 1.2's run of record, R13: one clean
-build of the frozen design from an empty build folder, to GDS, views and a
-full sign-off. Figures marked R09 come from release 1.1's run of record,
-R09, where R13's reports do not give them. The other figures are fixed by
-the specification. Release 2.0 has no run of record yet, so section 11 gives
-its figures as the specification's limits, and the measured figures of
-sections 2 to 10 are release 1.2's.
+Figures marked R18 come from release 2.0's run of record, R18: one clean
+build of the delivered design from an empty build folder, to GDS, views and
+a full sign-off. Figures marked R13 are release 1.2's, from its run of
+record, and are given only where a chip that used release 1.2 needs the
+comparison. The clock arrivals from an ideal edge in section 3 are release
+1.1's (R09). The other figures are fixed by the specification.
 
 2. Outline and pins
 ===================
@@ -68,33 +68,38 @@ south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
                     ``scan_out[15:0]``)
 =====  =====  ====  ========================================================
 
-``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge. The register port's group follows the register bridge along the south edge, so its position can move between runs. Within
-a group the pins are in order at a pitch of 0.096 um. The positions, read
-from R13's abstract, are given below.
+``clk`` and ``rst_n`` lie within 5 um of the middle of the south edge.
+Within a group the pins are in order at a pitch of 0.096 um. The flow
+places each group along its edge, and the view report holds the layer and
+rectangle of every pin to release 1.2's (section 11.2). The positions, read
+from R18's abstract, are given below. They equal R13's.
 
 ==================================  =====  ====================  ===========
 pins                                edge   along the edge (um)   run
 ==================================  =====  ====================  ===========
-``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R13
-``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R13
-``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R13
-``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R13
-``clk``                             south  x 104.160             R13
-``rst_n``                           south  x 114.144             R13
-``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R13
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R18
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R18
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R18
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R18
+``clk``                             south  x 104.160             R18
+``rst_n``                           south  x 114.144             R18
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R18
 ==================================  =====  ====================  ===========
 
 3. Clocks
 =========
 
-The block has two clocks, which are asynchronous to each other.
+The block has two clocks, which are asynchronous to each other. Their
+periods are given below.
 
-===========  ===========  ===========  ======  =========================================
-clock        release 1.2  release 2.0  shift   domain
-===========  ===========  ===========  ======  =========================================
-``clk``      1.111 ns     1.000 ns     10 ns   datapath, queues, configuration registers
-``cfg_clk``  5.0 ns       5.0 ns       10 ns   register port
-===========  ===========  ===========  ======  =========================================
+===========  ==========  ======  =========================================
+clock        functional  shift   domain
+===========  ==========  ======  =========================================
+``clk``      1.000 ns    10 ns   datapath, queues, configuration registers
+``cfg_clk``  5.0 ns      10 ns   register port
+===========  ==========  ======  =========================================
+
+A 900 MHz chip runs ``clk`` at 1.111 ns (section 11.1).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, so the chip must clock the flops that talk to the block at that
@@ -105,10 +110,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      299.8              181.9 to 324.0    R13
-``clk``      FF      178.8              119.5 to 218.8    R13
-``cfg_clk``  SS      124.5              93.3 to 109.2     R13
-``cfg_clk``  FF      71.9               57.0 to 63.1      R13
+``clk``      SS      296.3              190.9 to 326.6    R18
+``clk``      FF      177.8              121.9 to 219.9    R18
+``cfg_clk``  SS      122.8              93.0 to 108.1     R18
+``cfg_clk``  FF      71.0               56.2 to 62.6      R18
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -119,13 +124,17 @@ Both figures are taken over the same registers, the flops of each domain
 They differ in where the clock starts. The mean arrival is measured with the
 constraints' ``BUFx2_ASAP7_75t_L`` driving the clock pin and with the 5%
 derates, while the models are written with an ideal edge at the pin and no
-derate. The driver adds about 24 ps at SS on ``cfg_clk``, so its mean lies
-above the model's range. Measured from an ideal edge at the pin, the mean
-falls inside the range at every corner, as the table below shows for R09,
-where the ideal edge was measured; R13 did not measure it. R13's means with
-the driver, and the least and greatest pin arrival, are 299.8 (259.2 to
-346.3) and 178.8 (152.4 to 209.4) ps on ``clk`` at SS and FF, and 124.5
-(118.8 to 126.3) and 71.9 (70.7 to 72.8) ps on ``cfg_clk``.
+derate. On ``cfg_clk`` the driver added about 24 ps at SS and 12 ps at FF in
+R09 (table below), so the mean lies above the model's range at both
+corners. R18's means with the driver, and the least and greatest pin
+arrival, are 296.3 (240.1 to 348.1) and 177.8 (142.6 to 216.8) ps on
+``clk`` at SS and FF, and 122.8 (117.8 to 124.2) and 71.0 (69.9 to 72.2) ps
+on ``cfg_clk``.
+
+R18 did not measure the arrival from an ideal edge at the pin. Release 1.1's
+run of record (R09) did, and there the mean fell inside the model's range at
+every corner. Its figures are given below for the size of the driver's
+share, and they are release 1.1's, not release 2.0's.
 
 ===========  ======  ==================  ==================  ================  ===
 clock        corner  with driver (ps)    ideal edge (ps)     model range (ps)  run
@@ -144,20 +153,18 @@ mean by the difference in the driver's delay.
 4. Port timing
 ==============
 
-In release 1.2 the chip may use the budget below for its own part of each
-path, counted from the mean clock arrival. Release 2.0's budgets are given
-in section 11. The
-minimum port delay is 0 on every port, so the chip's inputs to the block
-may change at the mean arrival, and the block's outputs change no earlier.
-The block was closed with a ``BUFx2_ASAP7_75t_L`` driving every input and
-4 fF on every output.
+The chip may use the budget below for its own part of each path, counted
+from the mean clock arrival. The minimum port delay is 0 on every port, so
+the chip's inputs to the block may change at the mean arrival, and the
+block's outputs change no earlier. The block was closed with a
+``BUFx2_ASAP7_75t_L`` driving every input and 4 fF on every output.
 
 =============  ===========  =========  ==========================================
 interface      clock        budget     ports
 =============  ===========  =========  ==========================================
-operand load   ``clk``      500 ps     ``ld_valid``, ``ld_data``, ``ld_ready``
-operation      ``clk``      445 ps     ``op_valid``, ``op_data``, ``op_ready``
-result         ``clk``      555 ps     ``res_valid``, ``res_data``, ``res_ready``
+operand load   ``clk``      450 ps     ``ld_valid``, ``ld_data``, ``ld_ready``
+operation      ``clk``      400 ps     ``op_valid``, ``op_data``, ``op_ready``
+result         ``clk``      500 ps     ``res_valid``, ``res_data``, ``res_ready``
 register port  ``cfg_clk``  2.0 ns     ``cfg_*`` except the clock and reset
 scan chains    ``clk``      500 ps     chains 0 to 14, functional mode
 scan chain 15  ``cfg_clk``  2.0 ns     functional mode
@@ -171,18 +178,18 @@ mean clock arrival. A budget timed from the mean arrival then leaves the
 block's sign-off margin, neither more nor less. The margins left inside
 these budgets are given below, with 30 ps of setup and 8 ps of hold
 uncertainty taken off. They are the least of each interface's ports, and
-come from R13's views (``make view-report``), where each equals sign-off's
+come from R18's views (``make view-report``), where each equals sign-off's
 within 0.05 ps.
 
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +305.1 ps   +439.7 ps   +42.8 ps   +13.4 ps   R13
-operation      +400.4 ps   +511.8 ps   +56.8 ps   +19.9 ps   R13
-result         +37.5 ps    +261.6 ps   +68.8 ps   +31.3 ps   R13
-register port  +2803.1 ps  +2882.1 ps  +42.4 ps   +15.9 ps   R13
-scan chains    +236.2 ps   +351.5 ps   +52.6 ps   +35.7 ps   R13
-scan chain 15  +2747.7 ps  +2842.2 ps  +174.2 ps  +102.7 ps  R13
+operand load   +215.4 ps   +361.0 ps   +57.9 ps   +18.7 ps   R18
+operation      +343.5 ps   +448.8 ps   +55.6 ps   +24.8 ps   R18
+result         +25.7 ps    +227.7 ps   +56.4 ps   +22.7 ps   R18
+register port  +2800.1 ps  +2880.5 ps  +42.5 ps   +16.0 ps   R18
+scan chains    +134.9 ps   +234.5 ps   +48.4 ps   +32.6 ps   R18
+scan chain 15  +2753.5 ps  +2835.2 ps  +173.4 ps  +109.8 ps  R18
 =============  ==========  ==========  =========  =========  ===
 
 The models are exact only at that driver and load, and their slope over
@@ -208,32 +215,34 @@ Most ports are registered at the pin, with only the port buffer and hold
 buffers between the pin and the flop. The valid and request inputs pass
 logic. Each of ``ld_valid`` and ``op_valid`` passes an AND gate and the scan
 mux in front of its reset flop, and ``cfg_req`` passes the scan mux only.
-``res_ready`` reaches the enables of the result FIFO's six clock gates
-through four gates and two inverters, and that path is the block's worst
-(+37.5 ps at SS in R13, as in sign-off). The delay inside the block that the
-chip's budget must allow for is given below in ps, for the worst port of
-each group. An input counts from the pin to the register's data or enable
-pin, without its setup time. An output counts from the register's clock pin
-to the pin, so it contains the clock-to-output delay and the inverter after
-the flop's QN output. Inverters and buffers are not counted as levels.
+``res_ready`` reaches the enables of the result FIFO's seven entry clock
+gates and of its output register's clock gate. The longest of these paths
+passes four gates and two inverters into an entry gate, and it is the
+block's worst (+25.7 ps at SS in R18, as in sign-off). The delay inside the
+block that the chip's budget must allow for is given below in ps, for the
+worst port of each group. An input counts from the pin to the register's
+data or enable pin, without its setup time. An output counts from the
+register's clock pin to the pin, so it contains the clock-to-output delay
+and the inverter after the flop's QN output. Inverters and buffers are not
+counted as levels.
 
 ==========================================  ===========  ===============  =======  =======  ========  ===
 ports                                       clock        pin to register  SS late  FF late  FF early  run
 ==========================================  ===========  ===============  =======  =======  ========  ===
-``ld_data``                                 ``clk``      buffers          201.9    103.3    69.9      R13
-``ld_valid``                                ``clk``      2 levels         141.0    73.9     65.7      R13
-``ld_ready``                                ``clk``      buffers          269.4    145.8    126.1     R13
-``op_data``                                 ``clk``      buffers          166.3    83.9     68.6      R13
-``op_valid``                                ``clk``      2 levels         154.2    84.3     73.4      R13
-``op_ready``                                ``clk``      buffers          202.9    100.0    86.7      R13
-``res_ready``                               ``clk``      4 levels         317.6    169.9    85.4      R13
-``res_valid``                               ``clk``      buffers          174.1    86.1     74.4      R13
-``res_data``                                ``clk``      buffers          140.9    71.2     47.2      R13
-``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          123.0    62.2     41.3      R13
-``cfg_req``                                 ``cfg_clk``  1 level          88.4     48.9     43.1      R13
-``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          142.7    70.9     51.0      R13
-``scan_in``                                 both         buffers          232.7    120.1    67.0      R13
-``scan_out``                                both         buffers          344.1    224.1    56.2      R13
+``ld_data``                                 ``clk``      buffers          199.4    101.9    69.0      R18
+``ld_valid``                                ``clk``      2 levels         150.9    78.6     70.5      R18
+``ld_ready``                                ``clk``      buffers          293.6    152.8    132.2     R18
+``op_data``                                 ``clk``      buffers          94.7     47.8     39.8      R18
+``op_valid``                                ``clk``      2 levels         155.9    85.2     74.0      R18
+``op_ready``                                ``clk``      buffers          198.9    98.2     85.1      R18
+``res_ready``                               ``clk``      4 levels         279.0    149.9    72.7      R18
+``res_valid``                               ``clk``      buffers          191.2    94.6     82.2      R18
+``res_data``                                ``clk``      buffers          154.1    77.1     47.3      R18
+``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          126.7    64.3     41.6      R18
+``cfg_req``                                 ``cfg_clk``  1 level          90.0     49.6     43.7      R18
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          135.0    68.8     51.6      R18
+``scan_in``                                 both         buffers          194.3    103.7    75.2      R18
+``scan_out``                                both         buffers          335.5    239.3    53.3      R18
 ==========================================  ===========  ===============  =======  =======  ========  ===
 
 Two of the 16 scan inputs and bits 30 to 0 of ``op_data`` have no timed
@@ -294,32 +303,31 @@ section 4.
 
 The block has 16 scan chains. Each chain's cells are on one clock, so no
 chain crosses a domain. Every flop is on a chain, and every clock gate takes
-``scan_en`` as its test enable. The chains of R13's final netlist are
+``scan_en`` as its test enable. The chains of R18's final netlist are
 given below.
 
 =======  ===========  =====  ===
 chain    clock        cells  run
 =======  ===========  =====  ===
-0 to 8   ``clk``      559    R13
-9 to 14  ``clk``      558    R13
-15       ``cfg_clk``  80     R13
+0 to 8   ``clk``      559    R18
+9 to 14  ``clk``      558    R18
+15       ``cfg_clk``  80     R18
 =======  ===========  =====  ===
 
 The test controls are set as below.
 
-==========  ===========  =============  ==================================
+==========  ===========  =============  ====================
 mode        ``scan_en``  ``scan_mode``  clocks
-==========  ===========  =============  ==================================
-functional  0            0              1.111 ns (1.000 ns in release 2.0)
-                                        and 5.0 ns
+==========  ===========  =============  ====================
+functional  0            0              1.000 ns and 5.0 ns
 shift       1            1              10 ns each
-==========  ===========  =============  ==================================
+==========  ===========  =============  ====================
 
 ``scan_mode`` holds every asynchronous reset inactive. The reset flops keep
 their asynchronous reset and have a scan mux in front, because the ASAP7
 scan flop has none. The order of the cells on each chain and which of them
 shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R13 without error
+shift mode on the final netlist of R18 without error
 (``make scan-sim-final``).
 
 8. M7 reservation
@@ -340,9 +348,9 @@ the other tracks.
 The global router of OpenROAD widens every macro obstruction by the largest
 M7 spacing and so finds no M7 room over the block. A chip routed with it
 must guide its buses straight along the reserved tracks, as the block's
-routing trial does (``scripts/lef_trial.tcl``). In that trial a top level
-reaches every signal pin and routes 12 M7 wires across the block on
-reserved tracks spread over its width, with no violation.
+routing trial does (``scripts/lef_trial.tcl``). In that trial on R18's
+abstract a top level reaches every signal pin and routes 12 M7 wires across
+the block on reserved tracks spread over its width, with no violation.
 
 9. Power
 ========
@@ -363,29 +371,33 @@ The drop analysis assumed the chip's horizontal M8 straps every 20 um, the
 first at y = 11.08 um, and fed every M7 line where a strap crosses it (seven
 points per line, 266 per supply). The chip's ``VDD`` and ``VSS`` straps must
 cross the block at this pitch or closer and connect to every M7 line they
-cross. The static drop limit is 2% per rail with 4 mW per SRAM.
+cross. The static drop limit is 2% per rail with 4 mW per SRAM. The drop
+with these straps is given below, for the whole block and at the SRAMs.
 
-=======  ===============  =====  ===
-rail     worst drop       limit  run
-=======  ===============  =====  ===
-``VDD``  1.22% (8.6 mV)   2%     R13
-``VSS``  1.58% (11.1 mV)  2%     R13
-=======  ===============  =====  ===
+=======  ===============  ===============  =====  ===
+rail     worst drop       at the SRAMs     limit  run
+=======  ===============  ===============  =====  ===
+``VDD``  1.39% (9.7 mV)   1.22% to 1.25%   2%     R18
+``VSS``  1.65% (11.5 mV)  1.64% to 1.65%   2%     R18
+=======  ===============  ===============  =====  ===
+
+The worst ``VDD`` drop lies at a clock buffer in the gap between
+``u_obank1`` and ``u_obank2``, and the worst ``VSS`` drop at ``u_pbank1``.
 
 9.3 Power at the workload
 -------------------------
 
 The power of the sustained workload of the specification, section 12, at
-TT in functional mode is given below. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+TT in functional mode with ``clk`` at 1.000 ns is given below. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  55.5 mW  R13
-SRAMs                  39.3 mW  R13
-clock network          4.2 mW   R13
-leakage                0.9 mW   R13
+total                  58.8 mW  R18
+SRAMs                  40.9 mW  R18
+clock network          4.6 mW   R18
+leakage                0.9 mW   R18
 =====================  =======  ===
 
 10. Estimates and open items
@@ -398,15 +410,14 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below are open in R13.
+The items below are open in R18.
 
 ========================  ===================================================
-item                      state in R13
+item                      state in R18
 ========================  ===================================================
-hold margin               Hold is met with +10.4 ps at FF, which meets the
+hold margin               Hold is met with +10.7 ps at FF, which meets the
                           block's own aim of 10 ps for flat timing at the
-                          chip, with 0.4 ps to spare. Release 1.1 (R09) had
-                          +9.6 ps.
+                          chip, with 0.7 ps to spare.
 shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
                           at 0 while ``scan_en`` is 1. OpenSTA takes the
                           kit's gate with SE at 1 as passing a falling edge
@@ -422,10 +433,10 @@ shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
 Release 2.0 is the same block closed at 1.0 GHz, for chips that run the
 tile at that clock. Its function, ports and their behaviour at the pins,
 outline, pin positions, obstructions, M7 reservation, supply lines, SRAMs,
-register port and test mode are those of release 1.2. It also serves a
-900 MHz chip, because hold does not depend on the period. Release 2.0 has
-no run of record yet, so every figure in this section is a limit of the
-specification and none is a result.
+register port and test mode are those of release 1.2. It was closed with
+release 1.2's RTL and pipeline by cell choice alone, and R18 signs it off at
+1.000 ns with +25.7 ps of setup at SS and +10.7 ps of hold at FF. It also
+serves a 900 MHz chip, because hold does not depend on the period.
 
 11.1 Port budgets
 -----------------
@@ -436,57 +447,78 @@ room that a budget leaves inside the block is the period less the budget
 and the 30 ps of setup uncertainty. The block's own part of each path must
 fit in it, from the mean clock arrival through the register's setup time on
 an input, and from the mean clock arrival to the pin on an output. The
-budgets and rooms of both releases are given below in ps.
+budgets and rooms of both releases are given below in ps, with the least
+setup margin at SS that R18 leaves inside the room of release 2.0. The
+margins are those of section 4, and in shift mode sign-off's worst path.
 
-=============  ===========  =====  ==========  ========  ==========  ========
-interface      clock        share  budget 1.2  room 1.2  budget 2.0  room 2.0
-=============  ===========  =====  ==========  ========  ==========  ========
-operand load   ``clk``      45%    500         581       450         520
-operation      ``clk``      40%    445         636       400         570
-result         ``clk``      50%    555         526       500         470
-register port  ``cfg_clk``  40%    2000        2970      2000        2970
-scan chains    ``clk``             500         581       500         470
-scan chain 15  ``cfg_clk``  40%    2000        2970      2000        2970
-any (shift)    both         30%    3000        6970      3000        6970
-=============  ===========  =====  ==========  ========  ==========  ========
+=============  ===========  =====  ==========  ========  ==========  ========  ===========
+interface      clock        share  budget 1.2  room 1.2  budget 2.0  room 2.0  margin, R18
+=============  ===========  =====  ==========  ========  ==========  ========  ===========
+operand load   ``clk``      45%    500         581       450         520       +215.4
+operation      ``clk``      40%    445         636       400         570       +343.5
+result         ``clk``      50%    555         526       500         470       +25.7
+register port  ``cfg_clk``  40%    2000        2970      2000        2970      +2800.1
+scan chains    ``clk``             500         581       500         470       +134.9
+scan chain 15  ``cfg_clk``  40%    2000        2970      2000        2970      +2753.5
+any (shift)    both         30%    3000        6970      3000        6970      +6525.7
+=============  ===========  =====  ==========  ========  ==========  ========  ===========
 
 The minimum port delay stays 0 on every port, and the hold uncertainty
 stays 8 ps. Hold at the ports does not depend on the period, but it does
 depend on the clock arrival (section 11.2).
 
-A 900 MHz chip built for release 1.2 keeps its budgets with release 2.0.
-The block's own part of the load, operation and result paths fits in 520,
-570 and 470 ps, which leaves the chip 561, 511 and 611 ps at 1.111 ns, more
-than release 1.2's 500, 445 and 555 ps.
+A 900 MHz chip built for release 1.2 keeps its clock and budgets with
+release 2.0. The block's own part of the load, operation and result paths
+fits in 520, 570 and 470 ps, which leaves the chip 561, 511 and 611 ps at
+1.111 ns, more than release 1.2's 500, 445 and 555 ps. With release 1.2's
+budgets at 1.111 ns, the least setup margins at SS of these interfaces,
+derived from R18's in section 4, are +276.4, +409.5 and +81.7 ps, against
+R13's +305.1, +400.4 and +37.5 ps. The hold margins of section 4 apply at
+either clock.
 
 In release 2.0 ``res_ready`` still reaches the enables of the result FIFO's
 entry clock gates, as in section 4, because cell choice closed that path at
-1.0 GHz, and its behaviour at the pins is unchanged.
+1.0 GHz with +25.7 ps at SS. Its behaviour at the pins is unchanged.
 
 11.2 Changes for a chip that used release 1.2
 ---------------------------------------------
 
 What changes and what stays for a chip that used release 1.2 is given
-below.
+below, with release 1.2's figures where they differ.
 
 ===================  ==========================================================
 item                 release 2.0
 ===================  ==========================================================
-``clk``              1.000 ns in functional mode; ``cfg_clk`` at 5.0 ns and
-                     shift mode at 10 ns unchanged
+``clk``              1.000 ns in functional mode, against 1.111 ns.
+                     ``cfg_clk`` at 5.0 ns and shift mode at 10 ns are
+                     unchanged.
 port budgets         450, 400 and 500 ps on the operand load, operation and
-                     result interfaces; register port, scan and shift
-                     unchanged (section 11.1)
-LEF abstract         same outline, pins and obstructions, including the
-                     reserved M7 tracks and the supply lines
-Liberty models       same arcs, on the same pins and clocks, with new values
-mean ``clk``         within 8 ps of R13's 299.8 ps at SS and 178.8 ps at FF
-arrival              (aim)
-constraints          ``dpu_func_*.sdc`` at 1.000 ns with the new budgets
-power                dynamic power rises with the clock, so the workload
-                     figures of section 9.3 do not apply; the drop limit of
-                     2% per rail with 4 mW per SRAM is unchanged
+                     result interfaces, against 500, 445 and 555 ps. The
+                     register port, scan and shift budgets are unchanged
+                     (section 11.1).
+LEF abstract         Same outline, pins and obstructions, including the
+                     reserved M7 tracks and the supply lines.
+Liberty models       Same cell, buses, ports and arcs, on the same pins and
+                     clocks, with new values.
+mean ``clk``         296.3 ps at SS and 177.8 ps at FF (R18), 3.5 ps and
+arrival              1.0 ps earlier than R13's 299.8 and 178.8 ps.
+constraints          ``dpu_func_*.sdc`` at 1.000 ns with the new budgets.
+power                58.8 mW at the workload, 40.9 mW of it the SRAMs (R18),
+                     against 55.5 and 39.3 mW at 900 MHz (R13). Both are
+                     estimates.
+static drop          1.39% on ``VDD`` and 1.65% on ``VSS`` (R18), against
+                     1.22% and 1.58% (R13), under the unchanged limit of 2%
+                     per rail with 4 mW per SRAM.
 ===================  ==========================================================
+
+The view report (``make view-report``) compares release 2.0's views with a
+committed table of release 1.2's. On R18's views it found the outline, the
+Liberty cell, buses and ports equal, and 0 of 361 pins, 0 of 11 judged
+obstruction layers (the routing and cut layers) and 0 of 546 model arcs
+different. The obstructions on the four
+implant layers (``LVTN``, ``LVTP``, ``SLVTN`` and ``SLVTP``) differ, because
+the abstract writer copies the cells' implant shapes, which follow the
+placement. They are listed and not judged, since no chip routes on them.
 
 The chip balances its boundary flops to the block's mean ``clk`` arrival.
 A later arrival in the block takes hold margin from the block's inputs, and
@@ -494,11 +526,19 @@ an earlier one from the chip's flops that capture the block's outputs. R13's
 smallest port hold margin at FF is +13.4 ps, on the operand load, so a chip
 balanced to release 1.2 that took views with an arrival 14 ps later would
 fail hold on ``ld_valid`` by 0.6 ps. The arrival of release 2.0 is therefore
-held within 8 ps of R13's at SS and FF. If its run of record misses that
-aim, this section gives the difference, and the chip must re-balance its
-boundary flops by it.
+held within 8 ps of R13's at SS and FF. R18's arrival is 3.5 ps earlier at
+SS and 1.0 ps earlier at FF, inside that aim, so the chip needs no
+re-balancing. A chip that stays balanced to R13's arrival loses 3.5 ps of
+setup margin at SS on the block's inputs, which leaves +22.2 ps on
+``res_ready``, and 1.0 ps of hold margin at FF on the block's outputs, which
+leaves +44.1 ps on ``res_data``.
 
-The chip takes every view of section 1 from release 2.0, built together by
-``make views`` from one run, and none from release 1.2. The view report
-(``make view-report``) compares the mean arrivals, the LEF's pins and
-obstructions and the Liberty arcs with a committed table of release 1.2.
+A chip that used release 1.2 takes the steps below.
+
+* It takes every view of section 1 from release 2.0, built together by
+  ``make views`` from R18, and none from release 1.2.
+* It re-times its paths to and from the block with these views, for
+  ``clk`` at 1.000 ns with the budgets of section 11.1, or at 1.111 ns with
+  release 1.2's budgets.
+* It leaves the balance of its boundary flops as it is, because the
+  arrival moved by less than the 8 ps aim.

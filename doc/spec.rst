@@ -487,8 +487,8 @@ route. M8 and M9 belong to the chip.
 7.1 Placement by unit
 ---------------------
 
-The picture below shows the final placement of release 1.2's run of record
-(R13), each cell coloured by the unit that it belongs to
+The picture below shows the final placement of release 2.0's run of record
+(R18), each cell coloured by the unit that it belongs to
 (``scripts/placement_picture.py``, ``make placement-picture``). Registers,
 clock gates and SRAMs are named by the RTL hierarchy. Synthesized logic and
 repair buffers take the unit of the cells that they drive.
@@ -516,10 +516,10 @@ result queue             the 1,184-flop write-back buffer in the     the buffer 
 =======================  ==========================================  ==================================
 
 The placer has no regions, so units follow their connections. The paths
-that these placements lengthen keep wide margins at SS in the run of record
-(register-file read and write ports, and the SRAM read data), and the worst
-paths of the block lie elsewhere (section 9). The floorplan is therefore
-left as it is.
+that these placements lengthen keep wide margins at SS in R18. The
+register-file read and write ports keep at least +129.0 ps and the SRAM
+read data at least +454.7 ps, while the worst path of the block, from
+``res_ready``, has +25.7 ps. The floorplan is therefore left as it is.
 
 8. Power grid
 =============
@@ -547,7 +547,8 @@ Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
 cells and nets and 10% on the SRAMs, which have a typical view only. The
 clock uncertainty is 30 ps for setup and 8 ps for hold. ``clk`` runs at
 1.000 ns in ``func``. Port delays count from the mean clock arrival at the
-registers, and every port is registered next to its pin.
+registers, and every port except ``res_ready`` is registered next to its
+pin.
 
 Each ``clk`` interface keeps the share of the period that it had in release
 1.2, because the chip's logic on both sides of the boundary is re-timed for
@@ -573,9 +574,9 @@ budget so that their paths are constrained and repaired. The flow leaves
 ``scan_en`` free with a 500 ps budget, so that its net is buffered and the
 shift paths get hold repair, and the sign-off modes hold it by case analysis.
 ``res_ready`` is not registered, because a valid source must see ready at
-the transfer edge, and it reaches only the result FIFO's read pointer and
-output register (section 2.1). Every input is driven by
-``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+the transfer edge. It reaches the result FIFO's read pointer, its entry
+clock-gate enables and its output register (section 2.1). Every input is
+driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 
 The mean ``clk`` arrival at the registers must stay within 8 ps of release
 1.2's, which was 299.8 ps at SS and 178.8 ps at FF (run R13). A chip built
