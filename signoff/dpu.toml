@@ -215,9 +215,12 @@ says    = "differ from release 1.2 (pin clk:"
 release = true
 needs   = ["build/views/dpu_fast.lib", "build/views/dpu_fast_min.lib", "build/views/dpu_slow.lib", "build/views/dpu_slow_min.lib", "build/views/dpu.lef", "build/reports/signoff/report.json", "build/reports/signoff/timing/func/SS/sta.tsv", "build/reports/signoff/timing/func/FF/sta.tsv"]
 
+# The arrival moves by more than twice the 8 ps aim, so that it leaves the
+# aim from any arrival inside it. A 9 ps move of R18's arrival, which lies
+# 1.0 ps before release 1.2's at FF, stayed inside.
 [[fault]]
 name    = "clk_arrival_moved"
-build   = "python3 tests/faults/shift_clock_arrival.py build/reports/signoff/report.json --corner FF --ps 9"
+build   = "python3 tests/faults/shift_clock_arrival.py build/reports/signoff/report.json --corner FF --ps 20"
 command = "bash -c 'mkdir -p build/reports && python3 scripts/view_report.py --signoff-report build/reports/signoff/report.json --out build/reports/view_report.txt'"
 says    = "FAIL  FF clk mean arrival"
 release = true

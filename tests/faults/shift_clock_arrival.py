@@ -12,7 +12,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("report", help="sign-off report.json, rewritten in place")
 parser.add_argument("--corner", default="FF")
-parser.add_argument("--ps", type=float, default=9.0)
+parser.add_argument("--ps", type=float, default=20.0)
 args = parser.parse_args()
 
 path = Path(args.report)
