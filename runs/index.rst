@@ -36,4 +36,19 @@ R13  run of record        GDS, full sign-off   +37.5  0        +10.4  0         
 R14  1.2 timed at 1 GHz   GDS, re-timed        -31.7  -499.2   +10.4  0         0       7,822
 R15  1 GHz constraints    clock tree           -12.3  -34.5    n/a    n/a       n/a     7,419
 R16  scan_en budget       global route         0      0        n/a    0         n/a     8,070
+R17  1 GHz full build     GDS, full sign-off   +25.7  0        +10.7  0         0       7,908
+R18  run of record        GDS, full sign-off   +25.7  0        +10.7  0         0       7,908
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
+
+The mutants check of every sign-off run since the last RTL change is given
+below. The RTL of release 2.0 differs from release 1.2's only in the stage
+numbers that the op queue and the datapath share (commit ``b82f945``), which
+leave the synthesized netlist unchanged. The bars are 26 of 30 and 14 of 20.
+
+===  ==========  ===========  ===================
+run  all         control      survivors
+===  ==========  ===========  ===================
+R13  28 of 30    17 of 20     not recorded
+R17  29 of 30    17 of 20     25, 98, 103, 105
+R18  29 of 30    17 of 20     25, 98, 103, 105
+===  ==========  ===========  ===================

@@ -1,45 +1,41 @@
 # Powassan-DPU dot-product engine
 
 `dpu` is the dot-product engine of one compute tile, hardened as one flat
-ASAP7 macro. Release 1.2 runs at 900 MHz. Release 2.0 is the 1.0 GHz grade of
-the same block, and it also serves a 900 MHz chip. Four FP32 multiplier lanes
-stream 32-element rows from four 256x128 operand SRAMs against a vector held
-in a flop register file. The exact products are summed in an unnormalized
-adder tree and accumulated in an 82-bit base-16 pseudo-fixed-point accumulator
-with 16 guard bits. A normalizer rounds each dot product to FP32 and flags
-cancellation, and an exponent-based estimator reports an error bound. Two
-256x128 partial-sum SRAMs hold up to 512 interleaved dot products. The
-specification is [doc/spec.rst](doc/spec.rst), the ports, operations,
-registers and ordering rules are in [doc/interface.rst](doc/interface.rst),
-the chip team's notes are in [doc/integration.rst](doc/integration.rst), and
-the review record is in [doc/design_review.rst](doc/design_review.rst).
+ASAP7 macro. Release 2.0 is its 1.0 GHz grade, which also serves a 900 MHz
+chip. Four FP32 multiplier lanes stream 32-element rows from four 256x128
+operand SRAMs against a vector held in a flop register file. The exact
+products are summed in an unnormalized adder tree and accumulated in an
+82-bit base-16 pseudo-fixed-point accumulator with 16 guard bits. A
+normalizer rounds each dot product to FP32 and flags cancellation, and an
+exponent-based estimator reports an error bound. Two 256x128 partial-sum
+SRAMs hold up to 512 interleaved dot products. The specification is
+[doc/spec.rst](doc/spec.rst), the ports, operations, registers and ordering
+rules are in [doc/interface.rst](doc/interface.rst), the chip team's notes
+are in [doc/integration.rst](doc/integration.rst), and the review record is
+in [doc/design_review.rst](doc/design_review.rst).
 
 ![dpu after routing](doc/img/dpu_routed.png)
 
-The picture is R13's routed GDS (`scripts/layout_picture.py`), routing metals
-only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the six
-SRAMs on the north edge with M6 buses over them, and the logic below and
-between them. The placement by unit is in the specification, section 7.1.
+The picture is R18's routed GDS (`scripts/layout_picture.py`), routing
+metals only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the
+six SRAMs on the north edge with M6 buses over them, and the logic below
+and between them. The placement by unit is in the specification, section
+7.1.
 
-**Status: release 1.2 is signed off on R13, a clean build of one commit.**
-R13 is one `make signoff SIGNOFF_ARGS=--record` of commit `60dfb35` on a
-fresh clone with `build/` linked to a new, empty folder, with nothing
-carried over. It gave SIGNOFF PASS (29 checks) with every own check
-passing, in 1 h 30 min, and wrote a `runs/signoff.csv` equal to the
-committed one. `signoff run signoff/dpu.toml --release` on its build then
-gave SIGNOFF PASS: 30 checks, all 14 own-check faults caught and all 16
-recorded figures as measured (`runs/r13_run_of_record.rst`). The ECO holds
-every other net's wires as obstructions and follows the route with a
-spacing repair (`runs/r11_eco_spacing.rst`); in R13, as in R11, it changed
-10 cells and 19 nets, the repair took two rounds and routed three
-neighbouring nets again, and sign-off's `routing` and `drc` checks found 0
-violations. Release 1.2's RTL freeze was declared at commit `17a49e8`, and
-the outline is fixed.
-
-**Release 2.0, the 1.0 GHz grade, is in progress on this branch and is not
-signed off.** Its clock and port budgets (1.000 ns; 0.450, 0.400 and
-0.500 ns) are in the specification, section 9, and what changes for the
-chip is in the integration notes, section 11.
+**Status: release 2.0 (1.0 GHz) is signed off on R18, a clean build of one
+commit.** R18 is one `make signoff SIGNOFF_ARGS=--record` of commit
+`12f9098` on a fresh clone with `build/` linked to a new, empty folder,
+with nothing carried over. It gave SIGNOFF PASS (29 checks) with every own
+check passing, in 1 h 19 min. `signoff run signoff/dpu.toml --release` on
+its build gave SIGNOFF PASS at commit `f6744ba`, which changes only run
+records, documents and one planted fault of the release run
+(`runs/r18_run_of_record.rst`, section 6). The grade closed by cell choice
+alone, with release 1.2's RTL and pipeline: release 1.2's routed database
+failed 47 endpoints by up to 31.7 ps at 1.000 ns (R14), and the flow's
+repair at the new period met every one with 4.2% SLVT cells. The views
+drop into a chip built for release 1.2 (same outline, pins, obstructions
+and Liberty arcs, mean `clk` arrival 3.5 ps earlier at SS and 1.0 ps at
+FF).
 
 ## Releases
 
@@ -51,59 +47,59 @@ each release is named by its commit.
 | 1.0 | 900 MHz | `103f281` | R08 | not signed off (SIGNOFF FAIL on slew) |
 | 1.1 | 900 MHz | `e7290aa` | R09 | signed off |
 | 1.2 | 900 MHz | `a6a97fe` | R13 | signed off |
-| 2.0 | 1.0 GHz | in progress | in progress | not signed off |
+| 2.0 | 1.0 GHz | `12f9098` with R18's records | R18 | signed off |
 
 A release is rebuilt by checking out its commit in a fresh clone, linking
-`build/` to a new, empty folder and running `make signoff`. R13 built
-commit `60dfb35`. Commit `a6a97fe` adds R13's records to it and changes
-documents only, and `make signoff` there on R13's build redid no stage and
-passed again with the record check (R13 record, section 8).
+`build/` to a new, empty folder and running `make signoff`. A release
+commit adds its run's records to the commit that the run built, and no
+flow input changes between them: R13 built `60dfb35` for release 1.2, and
+R18 built `12f9098` for release 2.0.
 
 ## Targets and results
 
-The figures below are release 1.2's. They come from R13, the clean build of
-commit `60dfb35`, and its sign-off record `runs/signoff.csv`; every one of
-them equals R11's, the build that release 1.2's ECO was first proved on.
-Release 1.2's RTL is that of commit `6711c69`.
-Figures that rest on the SRAM's abstract, typical-only model (paths through
-the SRAMs, power, IR drop) are estimates.
+The figures below come from R18, the clean build of commit `12f9098`, and
+its sign-off record `runs/signoff.csv`. Figures that rest on the SRAM's
+abstract, typical-only model (paths through the SRAMs, power, IR drop) are
+estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS, 5% OCV, 30 ps | setup met, worst +37.5 ps at SS (+181.9 ps TT, +261.6 ps FF), extracted | R13 sign-off |
-| hold | none at FF, 8 ps | met, worst +10.4 ps at FF (+33.0 ps SS, +20.3 ps TT), both modes | R13 sign-off |
-| slew | at most 0.32 ns | met, worst 0.276 ns at SS (0.247 ns FF, 0.242 ns TT); capacitance at most 13.8 fF of 23.04 | R13 sign-off |
-| accumulate loop | one cycle | setup +351.2 ps at SS, extracted, on the loop registers back to themselves; no path into the loop is among the ten worst (the tenth is +87.5 ps) | R13, `make worst-paths` |
-| register-file read, address flop through the bypass to the operand flop | one cycle | setup +297.5 ps or more at SS, hold +52.2 ps or more at FF, extracted | R13, `make regfile-slack` |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R13 sign-off, bench and gate-level `test=workload` |
-| latency, last operand read to result | at most 19 cycles | 14 cycles | R13, `make latency` |
-| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22 | R13 sign-off |
-| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R13 sign-off |
-| line and branch coverage | 90% | 99.6% and 99.6% | R13 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R13 sign-off |
-| cells | estimate 52,000 placed | 46,472 synthesized, 56,284 placed and routed | R13 sign-off |
-| starting utilization | 50% | 49.5% (frozen outline); 56.2% routed | spec section 10, R13 |
-| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R13 sign-off goals |
-| SLVT share | at most 25% | 4.4% on the final database | R13, `make vt-share-final` |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R13, `make scan-sim-final` |
-| four-state reset | no unknown control output | none unknown | R13, `make reset-x` |
-| static IR drop | at most 2% per rail (estimate) | VDD 1.22%, VSS 1.58%; 1.18 to 1.20% and 1.58% at the SRAMs | R13 sign-off, `make ir-by-macro` |
-| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,482 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R13 sign-off |
-| power | (reported) | 55.5 mW at the workload, 39.3 mW of it the SRAMs (estimate) | R13 sign-off |
+| clock | 1.000 ns at SS, 5% OCV, 30 ps | setup met, worst +25.7 ps at SS (+155.9 ps TT, +227.7 ps FF), extracted | R18 sign-off |
+| port budgets | load 0.450 ns, operation 0.400 ns, result 0.500 ns, register port 2.0 ns | met; worst port path `res_ready` +25.7 ps at SS | R18 sign-off |
+| hold | none at FF, 8 ps | met, worst +10.7 ps at FF (+29.8 ps SS, +19.0 ps TT), both modes | R18 sign-off |
+| slew | at most 0.32 ns | met, worst 0.261 ns at SS (0.225 ns FF, 0.226 ns TT); capacitance at most 12.4 fF of 23.04 | R18 sign-off |
+| accumulate loop | one cycle | setup +230.4 ps at SS, extracted, on the loop registers back to themselves; the paths into the loop from `shift_s9` have +42.6 ps | R18, `make worst-paths` |
+| register-file read, address flop through the bypass to the operand flop | one cycle | setup +129.0 ps or more at SS, hold +80.6 ps or more at FF, extracted | R18, `make regfile-slack` |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R18 sign-off, bench and gate-level `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | R18, `make latency` |
+| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22, look-ahead rows 269 of 269 | R18 sign-off, `make lookahead` |
+| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R18 sign-off |
+| line and branch coverage | 90% | 99.6% and 99.6% | R18 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | R18 sign-off |
+| cells | estimate 52,000 placed | 46,472 synthesized, 57,576 placed and routed | R18 sign-off |
+| starting utilization | 50% | 49.5% (frozen outline); 56.5% routed | spec section 10, R18 |
+| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R18 sign-off goals |
+| SLVT share | at most 25% | 4.2% on the final database | R18, `make vt-share-final` |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R18, `make scan-sim-final` |
+| four-state reset | no unknown control output | none unknown | R18, `make reset-x` |
+| static IR drop | at most 2% per rail (estimate) | VDD 1.39%, VSS 1.65%; 1.22 to 1.25% and 1.64 to 1.65% at the SRAMs | R18 sign-off, `make ir-by-macro` |
+| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,274 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R18 sign-off |
+| mean `clk` arrival at the registers | within 8 ps of R13's 299.8 ps SS, 178.8 ps FF | 296.3 ps SS, 177.8 ps FF | R18, `make view-report` |
+| power | (reported) | 58.8 mW at the workload, 40.9 mW of it the SRAMs (estimate) | R18 sign-off |
 
 ## Register-file ports
 
 The worst slack of each register-file port on the extracted final database
-of R13 (`make regfile-slack`) is given below, in ps.
+of R18 (`make regfile-slack`) is given below, in ps.
 
 | port | setup SS | setup FF | hold SS | hold FF |
 |---|---|---|---|---|
-| read lane 0 | +297.5 | +616.6 | +179.9 | +95.9 |
-| read lane 1 | +298.6 | +619.1 | +138.3 | +77.2 |
-| read lane 2 | +340.9 | +622.8 | +132.2 | +72.9 |
-| read lane 3 | +309.4 | +643.4 | +101.5 | +52.2 |
-| vector write (128 bit, load port) | +324.2 | +636.7 | +34.7 | +19.0 |
-| write-back (32 bit) | +277.0 | +622.0 | +62.9 | +26.2 |
+| read lane 0 | +211.0 | +543.1 | +188.7 | +102.9 |
+| read lane 1 | +163.7 | +474.2 | +165.7 | +96.1 |
+| read lane 2 | +129.0 | +449.2 | +163.9 | +101.2 |
+| read lane 3 | +190.7 | +532.2 | +152.4 | +80.6 |
+| vector write (128 bit, load port) | +245.6 | +559.8 | +53.7 | +25.3 |
+| write-back (32 bit) | +138.3 | +516.3 | +48.9 | +16.6 |
 
 The read ports start at the address flops, the write ports at the load
 unit's copy registers and the result queue's write-back registers, and
@@ -117,42 +113,61 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 | workload | figure | run |
 |---|---|---|
-| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 3.6 x 10^9 per second at 900 MHz | R13, `make throughput` |
-| final netlist, gate level from four initial states | 1.000 per lane and cycle, 2,048 cycles in the window | R13 sign-off |
-| power at TT at that activity | 55.5 mW, 39.3 mW of it the SRAMs (estimate, averaged over the whole run) | R13 sign-off |
+| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 4.0 x 10^9 per second at 1.0 GHz | R18, `make throughput` |
+| final netlist, gate level from four initial states | 1.000 per lane and cycle | R18 sign-off |
+| power at TT at that activity | 58.8 mW, 40.9 mW of it the SRAMs (estimate, averaged over the whole run) | R18 sign-off |
 
 ## Open items
 
 `signoff/pending` is empty. The items below are the project's own.
 
-- The ECO's spacing repair routes again, besides the nets whose pins
-  changed, the nets that share a marker with them: in R11 and R13 three
-  nets (`net4816`, `_26634_`, `_25854_`) of the 56,623 that the ECO held
-  lost their signed-off wires, against the aim that every net whose pins
-  did not change keeps them exactly. The wire check counts and names them.
-  Three other ways to keep them (keep-outs over the markers, keep-outs at
-  every corner of the held wires, and held wires as obstructions alone)
-  left markers or stalled the router; why the router misses these
-  corner-spacing markers against held wires, and finds them in a session
-  of its own, was not found (R11 record, sections 2 and 3).
-- The repair stops after five rounds. If markers remain, the ECO stage
-  prints them and goes on, and sign-off's `routing` and `drc` checks and
-  `make eco-spacing` fail on them.
+- The worst path of release 2.0 is `res_ready` into a result FIFO entry
+  clock-gate enable (+25.7 ps at SS). The flow repairs with `scan_en` free,
+  and in R16 its view of that path was 5 ps better than sign-off's
+  functional mode after the tree, so the margin at sign-off rests on the
+  extracted route being faster than the estimate. Taking `res_ready` off
+  the entry enables (specification, section 2.1) was not needed and not
+  done.
+- The mutants that survive are those of release 1.2: 25 (the write-back
+  bypass compare of lane 0), 98 and 105 (the second save record of the op
+  queue) and 103 (`copy_valid` of the load unit without reset). The
+  testbench is held as in release 1.2, so none of them gained a test in
+  release 2.0. No run saves a slot while a restore read holds its bank, so
+  the one-cycle wait of a save is not exercised, and the two save records
+  are not told apart.
+- The look-ahead rows (`make lookahead`) are seen to fail on a planted
+  look-ahead of 4. No fault plants a changed raise distance. The rows were
+  chosen by the model to change 26 and 36 results at raise distances of 3
+  and 5, but that was not shown on the RTL.
+- The stage numbers in `rtl/dpu_stages.sv` set `SLOT_WAIT` and the
+  datapath's restore and save requests, but nothing checks them against
+  the stage counts built into the lanes, the look-ahead and the
+  accumulator. The latency bench reads internal op-queue signals, so it
+  must follow any renaming there.
+- The ECO held every other net's wires in R17 and R18, and its spacing
+  check found no marker. When it finds one, the repair also routes the
+  neighbouring net of the marker again, as in release 1.2 (three nets in
+  R13). Why the router misses these corner-spacing markers against held
+  wires, and finds them in a session of its own, was not found (R11
+  record, sections 2 and 3). The repair stops after five rounds. If
+  markers remain, the ECO stage prints them and goes on, and sign-off's
+  `routing` and `drc` checks and `make eco-spacing` fail on them.
 - A sign-off run must not run beside a detailed route on this machine
   (47 GB): the spacing check alone holds about 20 GB and the detailed
-  route about 24 GB. R12, a first clean rebuild, was ended by the memory
-  limit so (R11 record, section 7); R13 ran alone.
-- Release 1.1 (R09) has a worst FF hold of +9.6 ps, 0.4 ps under the ECO's
-  own 10 ps aim for flat timing at the chip (specification, section 9.1).
-  The hold target is met. R10, R11 and R13 meet the aim with +10.4 ps.
+  route about 24 GB (R11 record, section 7).
+- The drop-in comparison judges the abstract's obstructions on routing
+  and cut layers only. The abstract writer copies the cells' implant
+  shapes into it, so those layers follow the placement. In R18 four
+  implant layers differ from release 1.2. The pin positions come from the
+  pin placer under the constraints of `flow/scripts/pins.tcl`. They equal
+  release 1.2's in R18, which the comparison checks, but the flow does
+  not fix them by construction.
 - `view_report.py` takes sign-off's port figures from its list of the
-  worst path to each endpoint. In R10 every port with an arc was found
-  there (34 operation inputs, the other 31 bits being unread, and 14 scan
-  inputs on `clk`, the 15th having no timed path), but an input whose
-  paths all end where a worse path ends would be missing from it.
+  worst path to each endpoint. An input whose paths all end where a worse
+  path ends would be missing from it.
 - The ECO's detailed route still visits every routing window of the die in
-  its first two passes, about 4 minutes each on 8 threads, although only the
-  changed nets are routed (`runs/r10_eco_probe.rst`).
+  its first two passes, although only the changed nets are routed
+  (`runs/r10_eco_probe.rst`).
 - The hand-off models are exact only at the constraints' driver and 4 fF
   load, since each arc is set from the derated path there; the slope over
   load is nominal. Clock-tree, reset and transition arcs are nominal.
@@ -162,8 +177,6 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 - The chip-level routing trial crosses 12 of the 1,137 reserved M7 tracks,
   with straight guides, since the global router closes M7 over any macro
   obstruction. Its pins are reached by straight top-level wires.
-- Cell padding was judged at global route and not detail-routed
-  (the R08 run record, section 5).
 
 ## Hand-off views
 
@@ -180,8 +193,8 @@ because the chip balances its boundary flops to it. The abstract writer
 copies the cells' implant shapes into the obstructions, so those layers
 follow the placement and are listed but not judged. The table was written
 by `scripts/lef_pin_table.py` from the views that `make views` built at
-tag `v1.2`, whose sign-off timing gave R13's worst setup and hold slack and
-mean arrivals. It lies with the documents because it records the interface
+commit `a6a97fe` (R14), whose sign-off timing gave R13's worst setup and
+hold slack and mean arrivals. It lies with the documents because it records the interface
 that such chips rely on. `scripts/views_sdc_check.tcl`
 (`make views-sdc-check`) times the constraints in plain `sta` with the
 kit's Liberty only, and `scripts/lef_trial.tcl` (`make lef-trial`) routes
@@ -206,10 +219,10 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 402 s on a fresh clone with an empty HOME at commit `60dfb35`, beside R13's sign-off |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 372 s on a fresh clone with an empty HOME at commit `9c8af61`, beside R18's sign-off |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 30 min in R13 (37 min of it detailed routing on 14 threads, 11 min the ECO with its spacing repair, 13 min sign-off, 10 min own checks and reports; `runs/r13_run_of_record.rst`, section 2); R10 took 3 h 54 min on an earlier machine of the same kind |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 19 min in R18 (32 min of it detailed routing on 14 threads, 5 min the ECO, 11 min sign-off, 9 min own checks and reports; `runs/r18_run_of_record.rst`, section 2) |
 | `make eco-wires`, `eco-spacing`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `make lookahead` | runs the rows of `tests/cases/lookahead.txt`, which tell the look-ahead depth and the overflow-raise distance apart, on the testbench in `build/lookahead` |
