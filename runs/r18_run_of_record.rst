@@ -195,3 +195,17 @@ was found as measured. Between ``12f9098`` and ``f6744ba`` no flow input
 changed: the commits change the documents, the run records, the header
 line of release 1.2's view table and the planted fault. Release 2.0 is
 signed off on R18.
+
+7. The records commit
+=====================
+
+``make signoff`` (without ``--record``) at commit ``f18e9be``, which adds
+these records, on R18's build redid no flow stage (every stage stamp kept
+its time), ran sign-off and every own check and report again in 24 min
+14 s, and ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check comparing all 16 figures of ``runs/signoff.csv``, and
+``make`` exited 0.
