@@ -36,12 +36,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ==============================================================================
 
 # Functional mode holds scan shift off. The flow leaves scan_en free
-# (DPU_SCAN_EN_FREE), so that repair buffers its 8,600 loads and fixes hold on
-# the shift paths, and it times the net from an input delay below.
+# (DPU_SCAN_EN_FREE), so that repair buffers its 8,600 loads and repairs hold
+# on the shift paths.
 if {![info exists ::env(DPU_SCAN_EN_FREE)]} {
     set_case_analysis 0 [ports scan_en]
 }
-# Functional mode lets the resets act
+# scan_mode is static in functional use, so it is held at 0, which lets the
+# resets act
 set_case_analysis 0 [ports scan_mode]
 
 # ==============================================================================
@@ -127,13 +128,15 @@ set_input_delay  {*}$cfg_arrival -min    0 [ports {scan_in[15]}]
 set_output_delay {*}$cfg_arrival -max 2000 [ports {scan_out[15]}]
 set_output_delay {*}$cfg_arrival -min    0 [ports {scan_out[15]}]
 
-# Scan enable in the flow only. It switches only in shift mode, where
-# sign-off times it against the 10 ns clock, so here it gets the whole clk
-# period. At 1.0 GHz a 500 ps budget held repair on the 8,600-load net and
-# left the functional paths unrepaired.
+# Scan enable in the flow only, with the whole clk period. Sign-off times
+# scan_en in shift mode, against its 3.0 ns budget at the 10 ns shift clocks.
+# A 500 ps budget here stalled repair on the 8,600-load net.
 if {[info exists ::env(DPU_SCAN_EN_FREE)]} {
     set_input_delay {*}$clk_arrival -max   0 [ports scan_en]
     set_input_delay {*}$clk_arrival -min   0 [ports scan_en]
+    # Timed from cfg_clk as well, so that hold is repaired into chain 15
+    set_input_delay {*}$cfg_arrival -max   0 -add_delay [ports scan_en]
+    set_input_delay {*}$cfg_arrival -min   0 -add_delay [ports scan_en]
 }
 
 # ==============================================================================

@@ -31,9 +31,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ==============================================================================
 
-# Shift mode holds every scan flop in shift
-set_case_analysis 1 [ports scan_en]
-# Shift mode holds every asynchronous reset inactive
+# scan_en is not held here. It is timed from its port to every scan mux,
+# scan flop and clock gate test enable, and the capture paths are timed at
+# the shift clocks too.
+
+# scan_mode is static through test, so it is held at 1, which keeps every
+# asynchronous reset inactive
 set_case_analysis 1 [ports scan_mode]
 
 # ==============================================================================
@@ -118,9 +121,14 @@ set_input_delay  {*}$cfg_arrival -min    0 [ports {scan_in[15]}]
 set_output_delay {*}$cfg_arrival -max 3000 [ports {scan_out[15]}]
 set_output_delay {*}$cfg_arrival -min    0 [ports {scan_out[15]}]
 
-# The test controls are held constant in this mode, but they keep the shift budget of every port.
 set_input_delay  {*}$clk_arrival -max 3000 [ports {scan_en scan_mode}]
 set_input_delay  {*}$clk_arrival -min    0 [ports {scan_en scan_mode}]
+
+# scan_en also reaches chain 15, so it is timed from cfg_clk as well. From clk
+# alone its paths into cfg_clk flops would fall under the crossing bound below
+# and lose their hold check.
+set_input_delay  {*}$cfg_arrival -max 3000 -add_delay [ports scan_en]
+set_input_delay  {*}$cfg_arrival -min    0 -add_delay [ports scan_en]
 
 # ==============================================================================
 # Resets
@@ -145,6 +153,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 # The clocks are asynchronous, so the crossing into clk has no hold check
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# No path runs from clk into cfg_clk while shifting. Chain 15 holds only
-# cfg_clk flops, and scan_en takes the acknowledge and read-data flops off
-# their functional inputs, so this mode needs no exception in that direction.
+# Acknowledge into cfg_clk passes sync_2ff, with read data held stable, so one cfg_clk period bounds it
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The clocks are asynchronous, so the crossing into cfg_clk has no hold check
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -42,7 +42,7 @@ export VERILOG_FILES          = $(sort $(wildcard $(DPU_ROOT)/rtl/*.sv))
 export SDC_FILE               = $(DPU_ROOT)/constraints/dpu_func.sdc
 export DPU_SDC                = $(SDC_FILE)
 
-# scan_en stays free in every flow step, and sign-off's modes hold it
+# scan_en stays free in every flow step. Sign-off holds it in func and times it in shift.
 export DPU_SCAN_EN_FREE       = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

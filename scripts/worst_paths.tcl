@@ -73,7 +73,7 @@ if {![info exists ::env(DPU_WORST_CORNER)]} {
     puts $file "database  $db_path"
     puts $file "SPEF      $spef_path"
     puts $file "SDC       $::env(DPU_SDC)"
-    puts $file "mode      $mode ([expr {$mode eq "func" ? "scan_en held at 0, as sign-off's func mode" : "scan_en free with the flow's 500 ps budget"}])"
+    puts $file "mode      $mode ([expr {$mode eq "func" ? "scan_en held at 0, as sign-off's func mode" : "scan_en free with the flow's whole-period budget"}])"
     puts $file "Slacks and delays in ps. Paths through an SRAM rest on its typical-only view and are estimates.\n"
     puts $file [join $tables ""]
     puts $file [join $paths ""]

@@ -41,40 +41,10 @@ if {$mode ne ""} {
 # Hand-off constraints
 # ==============================================================================
 
-# Sign-off holds scan_en by case analysis in the functional mode, so the
-# hand-off constraints do too.
+# The hand-off constraints are sign-off's, without the flow's scan_en budget
 unset -nocomplain ::env(DPU_SCAN_EN_FREE)
 set ::clock_tree_built 1
-
-# Workaround for the kit's clock gate model. With SE held at 1, OpenSTA takes
-# the GCLK arc whose condition is then true, a fall arc only, and drops the
-# unconditional one, so the registers behind the gate go unclocked. A gate
-# whose SE the constraints hold at 1 gets SE held at 0 instead, before the
-# port delays choose their reference register: its ENA is then unknown and
-# the clock passes, as through the open gate. The gate's ENA checks stay.
-set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
-                        -filter "lib_pin_name == SE"]
-set opened_gates 0
-
-rename set_case_analysis set_case_analysis_in_flow
-proc set_case_analysis {value objects} {
-    set_case_analysis_in_flow $value $objects
-    set held {}
-    foreach pin $::gate_test_pins {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-            lappend held $pin
-        }
-    }
-    if {[llength $held]} {
-        set_case_analysis_in_flow 0 $held
-        incr ::opened_gates [llength $held]
-    }
-}
-
 source $::env(DPU_SDC)
-rename set_case_analysis {}
-rename set_case_analysis_in_flow set_case_analysis
-puts "views.tcl: $opened_gates clock gates held open in dpu_${mode}_$corner.sdc"
 
 set written $views/dpu_${mode}_$corner.sdc.timer
 write_sdc -no_timestamp -digits 6 $written
@@ -91,7 +61,6 @@ puts $writer "# dpu_${mode}_$corner.sdc"
 puts $writer "# Written by flow/scripts/views.tcl from 6_final.odb with write_sdc."
 puts $writer "# Port delays are resolved for the $corner corner."
 set resolved 0
-set explained 0
 while {[gets $reader line] >= 0} {
     if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{(.*?)\}\] (.*)$} $line -> command value middle pin rest]} {
         if {[regexp {(^| )-min( |$)} $middle]} {
@@ -110,12 +79,6 @@ while {[gets $reader line] >= 0} {
         incr resolved
     } elseif {[string match *-reference_pin* $line]} {
         error "views.tcl: reference pin not resolved in: $line"
-    } elseif {$opened_gates && [string match "set_case_analysis 0 *" $line] && !$explained} {
-        puts $writer "# The clock gates' SE pins are held at 0 although scan_en is 1. This is"
-        puts $writer "# a workaround for the kit's clock gate model, which passes no rising"
-        puts $writer "# clock edge with SE at 1. At 0 with ENA unknown it passes the clock, as"
-        puts $writer "# the gate opened by SE does, and its ENA checks are kept."
-        set explained 1
     }
     puts $writer $line
 }
