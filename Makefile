@@ -36,7 +36,7 @@ RTL      := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth floorplan global-place place cts route eco final gds views \
         ci-flow early check-floorplan vt-share vt-share-final regfile-slack signoff clean FORCE \
         model-test views-test cases-check function reset-x latency lookahead scan-sim scan-sim-final own-checks ci \
-        ci-layout ci-function eco-wires eco-spacing signoff-figures views-sdc-check lef-trial worst-paths placement-picture hold-shift view-report throughput reports ir-by-macro
+        ci-layout ci-function eco-wires eco-spacing signoff-figures views-sdc-check lef-trial worst-paths scan-en-timing placement-picture hold-shift view-report throughput reports ir-by-macro
 
 all: views
 
@@ -285,6 +285,13 @@ worst-paths: $(STAMPS)/final.done
 	DPU_DB=6_final.odb DPU_SPEF=$(RESULTS)/6_final.spef DPU_WORST_OUT=$(CURDIR)/$(REPORTS)/worst_paths.txt \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths
 
+# Scan enable in shift mode, from its port to every load of its tree
+scan-en-timing: $(STAMPS)/final.done
+	mkdir -p $(REPORTS)
+	DPU_DB=$(RESULTS)/6_final.odb DPU_SPEF=$(RESULTS)/6_final.spef DPU_SHIFT_SDC=$(CURDIR)/constraints/dpu_shift.sdc \
+	    DPU_SCAN_EN_OUT=$(CURDIR)/$(REPORTS)/scan_en_timing.txt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_timing
+
 placement-picture: $(STAMPS)/final.done
 	mkdir -p $(REPORTS)
 	python3 scripts/placement_picture.py --db $(RESULTS)/6_final.odb $(REPORTS)/placement_units.png
@@ -355,7 +362,7 @@ signoff: views
 	$(MAKE) --no-print-directory eco-spacing || status=1; \
 	signoff run signoff/dpu.toml --out build/signoff/dpu -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-figures || status=1; \
-	$(MAKE) --no-print-directory regfile-slack || status=1; \
+	$(MAKE) --no-print-directory regfile-slack scan-en-timing || status=1; \
 	$(MAKE) --no-print-directory vt-share-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x latency lookahead scan-sim scan-sim-final || status=1; \

@@ -138,6 +138,15 @@ says    = "FAIL write-back (32 bit) has no timed path"
 release = true
 needs   = ["build/orfs/results/asap7/dpu/base/6_final.odb", "build/orfs/results/asap7/dpu/base/6_final.spef"]
 
+# scan-en-timing
+[[fault]]
+name    = "scan_en_held"
+patch   = "tests/faults/scan_en_held.patch"
+command = "bash -c 'mkdir -p build/reports && DPU_DB=$PWD/build/orfs/results/asap7/dpu/base/6_final.odb DPU_SPEF=$PWD/build/orfs/results/asap7/dpu/base/6_final.spef DPU_SHIFT_SDC=$PWD/constraints/dpu_shift.sdc DPU_SCAN_EN_OUT=$PWD/build/reports/scan_en_timing.txt make --no-print-directory -C /opt/orfs/flow DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/orfs NUM_CORES=2 run RUN_SCRIPT=$PWD/scripts/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_timing'"
+says    = "scan flop SE loads untimed"
+release = true
+needs   = ["build/orfs/results/asap7/dpu/base/6_final.odb", "build/orfs/results/asap7/dpu/base/6_final.spef"]
+
 # scan-sim
 [[fault]]
 name    = "scan_in_on_data_placed"
