@@ -176,8 +176,10 @@ and ``R = 0`` for a beat without a finite product. In general the constant is
 
 The exponent of each add is fixed by the beat index inside the row, never by
 time. The beats of a row are numbered ``k`` = 0 to ``BEATS - 1``, and ``E_k``
-is the exponent of the add of beat ``k``. Each beat sees the required
-exponents of up to three later beats of the same row (look-ahead ``L`` = 3):
+is the exponent of the add of beat ``k``. Beat ``k`` multiplies elements
+``LANES x k`` to ``LANES x k + LANES - 1`` of the row. Each beat sees the
+required exponents of up to three later beats of the same row (look-ahead
+``L`` = 3):
 
 ``U_k = max(R_j - (j - k))`` over ``j`` from ``k`` to ``min(k + 3, BEATS - 1)``,
 with a negative term taken as 0.
@@ -376,12 +378,20 @@ implemented as follows.
   copies the buffer into the register file one group per cycle, at the read
   cycle of the same group of the next row, through the write-through bypass.
   The next row can therefore start in the cycle after the last row of the
-  previous operation, and a vector change costs no cycle.
+  previous operation, so one LOADVEC between two DOTs costs no cycle when its
+  last load word is transferred at least three cycles before the earlier DOT's
+  final operand read. The words of a LOADVEC directly behind another are
+  admitted only after the earlier vector has been copied on an empty frame,
+  which costs 21 cycles even with every load word offered at once and
+  ``res_ready`` high. DOT, LOADVEC, LOADVEC, DOT therefore gives 29 cycles
+  from the first DOT's last result to the second DOT's first (37 with two
+  lanes), against ``BEATS`` cycles with one LOADVEC.
 * A DOT with write-back holds its results in the 32-entry write-back buffer
   until its last row has been read, and they then drain one per cycle. A
   later DOT or LOADVEC copy waits until every earlier write-back has landed.
 * Each row that finishes takes a credit of the 8-entry result queue at issue,
-  so the pipeline never stalls once a row has started.
+  so the pipeline never stalls once a row has started. The queue holds 8
+  words and passes one per cycle while ``res_ready`` is high.
 
 5.1 Register-file bypass
 ------------------------
