@@ -103,6 +103,16 @@ bits     field     meaning
 
 A row with SAVE set gives no result word.
 
+A one-row DOT taken by an idle block, with ``res_ready`` high, gives a result
+that is transferred at the 26th ``clk`` edge after the edge that transferred
+the DOT (the 34th with two lanes), and row ``i`` of a longer DOT follows
+``8 x i`` edges later (``16 x i`` with two lanes). The row's final operand
+read is made in the cycle that starts at the 11th edge (the 19th with two
+lanes). The latency of the specification, section 2, counts the 14 cycles
+from there to ``res_valid``, and the result is transferred at the edge that
+ends the first cycle of ``res_valid``. The limit of 19 cycles therefore
+allows up to 31 edges at the port (39 with two lanes).
+
 4. Registers
 ============
 
@@ -114,21 +124,31 @@ next request. ``cfg_rdata`` is valid while ``cfg_ack`` is high. The register
 map is given below. Reads of other addresses return 0, and writes to them are
 ignored.
 
-=======  ============  ======  ========  ========================================
-addr     name          access  reset     function
-=======  ============  ======  ========  ========================================
-0x00     ID            RO      44505531  block identifier
-0x01     CANCEL_BITS   RW      40        bits 6:0, cancellation threshold
-0x02     STATUS        RO/W1C  0         bit 0 IDLE (RO), bit 1 BAD_OP (W1C)
-0x03     RESULTS       RO      0         result words delivered, modulo 2^32
-0x04     SCRATCH       RW      0         no function
-=======  ============  ======  ========  ========================================
+=======  ============  ======  ==========  ========================================
+addr     name          access  reset       function
+=======  ============  ======  ==========  ========================================
+0x00     ID            RO      0x44505531  block identifier
+0x01     CANCEL_BITS   RW      40          bits 6:0, cancellation threshold. Bits
+                                           31:7 read 0, and writes to them are
+                                           ignored.
+0x02     STATUS        RO/W1C  0           bit 0 IDLE (RO), bit 1 BAD_OP (W1C)
+0x03     RESULTS       RO      0           result words delivered, modulo 2^32
+0x04     SCRATCH       RW      0           no function
+=======  ============  ======  ==========  ========================================
+
+A read returns the register as it stood at one ``clk`` edge between the
+request and the acknowledge. A write also returns the register's previous
+value on ``cfg_rdata``.
 
 IDLE is 1 when no operation is queued, no row is in flight and the result
 queue is empty, so a result waiting at the port with ``res_ready`` low keeps
-it at 0. IDLE reads 0 while ``rst_n`` is asserted. A write also returns the
-register's previous value on ``cfg_rdata``. When an unlisted opcode arrives
-in the cycle of a write that clears BAD_OP, BAD_OP stays set.
+it at 0. IDLE reads 0 while ``rst_n`` is asserted. A read held through
+``rst_n`` returns the reset value 0, and IDLE reads 1 from then on while the
+block is idle. An unlisted opcode sets BAD_OP two cycles after its transfer.
+A set in the cycle of a write that clears BAD_OP wins.
+
+A row uses the CANCEL_BITS value in force when it is normalized, so a row in
+flight during a write can use either value.
 
 5. Ordering
 ===========
@@ -151,11 +171,18 @@ DOT with WB, later LOADVEC                   the LOADVEC overwrites them
 two writes to one entry                      the later one in program order wins
 row that saves slot s, later row restoring   it restores the saved state
 row that finishes slot s                     the saved state is unchanged
-restore of a slot never saved                undefined result
+restore of a slot never saved                VALUE, BOUND and CANCEL are
+                                             undefined. TAG and the other rows
+                                             are not affected.
 result words                                 in program order
 load words                                   consumed by FILL and LOADVEC in
                                              program order
 ===========================================  ===================================
+
+``ld_ready`` rises only for load words of a FILL or LOADVEC that has been
+transferred, and a FILL's words also wait for the last read of every earlier
+DOT of its bank, so a source must not hold an operation back until its load
+words are taken.
 
 The result of a row depends only on the operands and on its start state, not
 on the timing of the ports. Results are bit-exact against the reference
@@ -176,17 +203,22 @@ reset              effect
                    and the registers return to their reset values. A register
                    request that is already acknowledged completes with its
                    data. A new request is held without acknowledge until the
-                   reset ends.
+                   reset ends. A request raised before ``rst_n`` asserts and
+                   not yet acknowledged either completes with its data from
+                   before the reset or is held like a new request.
 ``cfg_rst_n``      ``cfg_ack`` is low and ``cfg_rdata`` is 0. The datapath and
                    the registers continue. A request in progress is
                    abandoned, and the ``clk`` side completes it without
-                   effect on later requests.
+                   effect on later requests. A request still raised when
+                   ``cfg_rst_n`` ends is taken as a new request.
 =================  ==========================================================
 
-The bank and partial-sum contents are kept through either reset. The
-register file is kept too, except that after an ``rst_n`` that falls during a
-vector copy its contents are not defined until the next LOADVEC. Each reset
-is released two edges of its clock after the pin rises. A transfer offered in
-the first cycle after a reset ends waits, with its valid held, and is accepted
-once ready rises. A register request raised in the first ``cfg_clk`` cycle
-after ``cfg_rst_n`` rises is acknowledged normally.
+The bank and partial-sum contents are kept through either reset. A LOADVEC is
+copied into the register file before IDLE reads 1, also when no DOT follows
+it. The register file is kept too, except that after an ``rst_n`` that falls
+after a LOADVEC's transfer and before a STATUS read raised after that transfer
+returns IDLE 1, its contents are not defined until the next LOADVEC. Each
+reset is released two edges of its clock after the pin rises. A transfer
+offered in the first cycle after a reset ends waits, with its valid held, and
+is accepted once ready rises. A register request raised in the first
+``cfg_clk`` cycle after ``cfg_rst_n`` rises is acknowledged normally.
