@@ -55,7 +55,7 @@ if {![info exists ::env(DPU_SCAN_EN_CORNER)]} {
     puts $file "database  $::env(DPU_DB)"
     puts $file "SPEF      $::env(DPU_SPEF)"
     puts $file "SDC       $::env(DPU_SHIFT_SDC)"
-    puts $file "Slacks and delays in ps. Delay counts from the port, after its driving cell.\n"
+    puts $file "Slacks and delays in ps. Delay counts from the edge at the port and includes its driving cell.\n"
     puts $file [join $parts ""]
     if {[llength $failures]} {
         puts $file "FAILED:\n  [join $failures "\n  "]"
