@@ -40,7 +40,7 @@ the final database, one file for each mode and corner, with every port
 delay given as a number from the clock's edge. They read in a plain timer
 with the views, the kit's Liberty and the SRAM's, and need nothing else.
 
-Figures marked R18 come from release 2.0's run of record, R18: one clean
+Figures marked R19 come from release 2.0's run of record, R19: one clean
 build of the delivered design from an empty build folder, to GDS, views and
 a full sign-off. Figures marked R13 are release 1.2's, from its run of
 record, and are given only where a chip that used release 1.2 needs the
@@ -72,18 +72,18 @@ south  M5     113   ``clk``, ``rst_n``, register port (``cfg_*``, 77 pins),
 Within a group the pins are in order at a pitch of 0.096 um. The flow
 places each group along its edge, and the view report holds the layer and
 rectangle of every pin to release 1.2's (section 11.2). The positions, read
-from R18's abstract, are given below. They equal R13's.
+from R19's abstract, are given below. They equal R13's.
 
 ==================================  =====  ====================  ===========
 pins                                edge   along the edge (um)   run
 ==================================  =====  ====================  ===========
-``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R18
-``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R18
-``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R18
-``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R18
-``clk``                             south  x 104.160             R18
-``rst_n``                           south  x 114.144             R18
-``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R18
+``ld_valid`` to ``ld_data[127]``    west   y 104.736 to 117.144  R19
+``res_valid`` to ``res_data[47]``   east   y 63.168 to 67.896    R19
+``op_valid`` to ``op_data[63]``     east   y 128.640 to 134.904  R19
+``scan_en`` to ``scan_out[15]``     south  x 13.824 to 17.016    R19
+``clk``                             south  x 104.160             R19
+``rst_n``                           south  x 114.144             R19
+``cfg_clk`` to ``cfg_rdata[31]``    south  x 180.960 to 188.280  R19
 ==================================  =====  ====================  ===========
 
 3. Clocks
@@ -110,10 +110,10 @@ each clock pin.
 ===========  ======  =================  ================  ===
 clock        corner  mean arrival (ps)  model range (ps)  run
 ===========  ======  =================  ================  ===
-``clk``      SS      296.3              190.9 to 326.6    R18
-``clk``      FF      177.8              121.9 to 219.9    R18
-``cfg_clk``  SS      122.8              93.0 to 108.1     R18
-``cfg_clk``  FF      71.0               56.2 to 62.6      R18
+``clk``      SS      296.3              190.9 to 326.6    R19
+``clk``      FF      177.8              121.9 to 219.9    R19
+``cfg_clk``  SS      122.8              93.0 to 108.1     R19
+``cfg_clk``  FF      71.0               56.2 to 62.6      R19
 ===========  ======  =================  ================  ===
 
 The mean arrival is the one that sign-off measures. It is the reference of
@@ -126,12 +126,12 @@ constraints' ``BUFx2_ASAP7_75t_L`` driving the clock pin and with the 5%
 derates, while the models are written with an ideal edge at the pin and no
 derate. On ``cfg_clk`` the driver added about 24 ps at SS and 12 ps at FF in
 R09 (table below), so the mean lies above the model's range at both
-corners. R18's means with the driver, and the least and greatest pin
+corners. R19's means with the driver, and the least and greatest pin
 arrival, are 296.3 (240.1 to 348.1) and 177.8 (142.6 to 216.8) ps on
 ``clk`` at SS and FF, and 122.8 (117.8 to 124.2) and 71.0 (69.9 to 72.2) ps
 on ``cfg_clk``.
 
-R18 did not measure the arrival from an ideal edge at the pin. Release 1.1's
+R19 did not measure the arrival from an ideal edge at the pin. Release 1.1's
 run of record (R09) did, and there the mean fell inside the model's range at
 every corner. Its figures are given below for the size of the driver's
 share, and they are release 1.1's, not release 2.0's.
@@ -178,18 +178,18 @@ mean clock arrival. A budget timed from the mean arrival then leaves the
 block's sign-off margin, neither more nor less. The margins left inside
 these budgets are given below, with 30 ps of setup and 8 ps of hold
 uncertainty taken off. They are the least of each interface's ports, and
-come from R18's views (``make view-report``), where each equals sign-off's
+come from R19's views (``make view-report``), where each equals sign-off's
 within 0.05 ps.
 
 =============  ==========  ==========  =========  =========  ===
 interface      setup SS    setup FF    hold SS    hold FF    run
 =============  ==========  ==========  =========  =========  ===
-operand load   +215.4 ps   +361.0 ps   +57.9 ps   +18.7 ps   R18
-operation      +343.5 ps   +448.8 ps   +55.6 ps   +24.8 ps   R18
-result         +25.7 ps    +227.7 ps   +56.4 ps   +22.7 ps   R18
-register port  +2800.1 ps  +2880.5 ps  +42.5 ps   +16.0 ps   R18
-scan chains    +134.9 ps   +234.5 ps   +48.4 ps   +32.6 ps   R18
-scan chain 15  +2753.5 ps  +2835.2 ps  +173.4 ps  +109.8 ps  R18
+operand load   +215.4 ps   +361.0 ps   +57.9 ps   +18.7 ps   R19
+operation      +343.5 ps   +448.8 ps   +55.6 ps   +24.8 ps   R19
+result         +25.7 ps    +227.7 ps   +56.4 ps   +22.7 ps   R19
+register port  +2800.1 ps  +2880.5 ps  +42.5 ps   +16.0 ps   R19
+scan chains    +134.9 ps   +234.5 ps   +48.4 ps   +32.6 ps   R19
+scan chain 15  +2753.5 ps  +2835.2 ps  +173.4 ps  +109.8 ps  R19
 =============  ==========  ==========  =========  =========  ===
 
 The models are exact only at that driver and load, and their slope over
@@ -204,7 +204,9 @@ document or from the block's sign-off:
   handshake of section 6.
 * The test mode. The models are written in functional mode with
   ``scan_en`` and ``scan_mode`` at 0, so neither has an arc. Shift mode is
-  timed with ``dpu_shift_*.sdc`` and the netlist.
+  timed with ``dpu_shift_*.sdc`` and the netlist, which time ``scan_en``
+  from its pin and hold ``scan_mode`` at 1. The delay from the ``scan_en``
+  pin to its loads is given in section 7.
 * Recovery and removal of the resets. ``rst_n`` and ``cfg_rst_n`` carry only
   a setup arc.
 * The slew of the chip's driver. The constraints are scalar.
@@ -218,7 +220,7 @@ mux in front of its reset flop, and ``cfg_req`` passes the scan mux only.
 ``res_ready`` reaches the enables of the result FIFO's seven entry clock
 gates and of its output register's clock gate. The longest of these paths
 passes four gates and two inverters into an entry gate, and it is the
-block's worst (+25.7 ps at SS in R18, as in sign-off). The delay inside the
+block's worst (+25.7 ps at SS in R19, as in sign-off). The delay inside the
 block that the chip's budget must allow for is given below in ps, for the
 worst port of each group. An input counts from the pin to the register's
 data or enable pin, without its setup time. An output counts from the
@@ -229,20 +231,20 @@ counted as levels.
 ==========================================  ===========  ===============  =======  =======  ========  ===
 ports                                       clock        pin to register  SS late  FF late  FF early  run
 ==========================================  ===========  ===============  =======  =======  ========  ===
-``ld_data``                                 ``clk``      buffers          199.4    101.9    69.0      R18
-``ld_valid``                                ``clk``      2 levels         150.9    78.6     70.5      R18
-``ld_ready``                                ``clk``      buffers          293.6    152.8    132.2     R18
-``op_data``                                 ``clk``      buffers          94.7     47.8     39.8      R18
-``op_valid``                                ``clk``      2 levels         155.9    85.2     74.0      R18
-``op_ready``                                ``clk``      buffers          198.9    98.2     85.1      R18
-``res_ready``                               ``clk``      4 levels         279.0    149.9    72.7      R18
-``res_valid``                               ``clk``      buffers          191.2    94.6     82.2      R18
-``res_data``                                ``clk``      buffers          154.1    77.1     47.3      R18
-``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          126.7    64.3     41.6      R18
-``cfg_req``                                 ``cfg_clk``  1 level          90.0     49.6     43.7      R18
-``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          135.0    68.8     51.6      R18
-``scan_in``                                 both         buffers          194.3    103.7    75.2      R18
-``scan_out``                                both         buffers          335.5    239.3    53.3      R18
+``ld_data``                                 ``clk``      buffers          199.4    101.9    69.0      R19
+``ld_valid``                                ``clk``      2 levels         150.9    78.6     70.5      R19
+``ld_ready``                                ``clk``      buffers          293.6    152.8    132.2     R19
+``op_data``                                 ``clk``      buffers          94.7     47.8     39.8      R19
+``op_valid``                                ``clk``      2 levels         155.9    85.2     74.0      R19
+``op_ready``                                ``clk``      buffers          198.9    98.2     85.1      R19
+``res_ready``                               ``clk``      4 levels         279.0    149.9    72.7      R19
+``res_valid``                               ``clk``      buffers          191.2    94.6     82.2      R19
+``res_data``                                ``clk``      buffers          154.1    77.1     47.3      R19
+``cfg_addr``, ``cfg_write``, ``cfg_wdata``  ``cfg_clk``  buffers          126.7    64.3     41.6      R19
+``cfg_req``                                 ``cfg_clk``  1 level          90.0     49.6     43.7      R19
+``cfg_ack``, ``cfg_rdata``                  ``cfg_clk``  buffers          135.0    68.8     51.6      R19
+``scan_in``                                 both         buffers          194.3    103.7    75.2      R19
+``scan_out``                                both         buffers          335.5    239.3    53.3      R19
 ==========================================  ===========  ===============  =======  =======  ========  ===
 
 Two of the 16 scan inputs and bits 30 to 0 of ``op_data`` have no timed
@@ -303,15 +305,15 @@ section 4.
 
 The block has 16 scan chains. Each chain's cells are on one clock, so no
 chain crosses a domain. Every flop is on a chain, and every clock gate takes
-``scan_en`` as its test enable. The chains of R18's final netlist are
+``scan_en`` as its test enable. The chains of R19's final netlist are
 given below.
 
 =======  ===========  =====  ===
 chain    clock        cells  run
 =======  ===========  =====  ===
-0 to 8   ``clk``      559    R18
-9 to 14  ``clk``      558    R18
-15       ``cfg_clk``  80     R18
+0 to 8   ``clk``      559    R19
+9 to 14  ``clk``      558    R19
+15       ``cfg_clk``  80     R19
 =======  ===========  =====  ===
 
 The test controls are set as below.
@@ -325,9 +327,30 @@ shift       1            1              10 ns each
 
 ``scan_mode`` holds every asynchronous reset inactive. The reset flops keep
 their asynchronous reset and have a scan mux in front, because the ASAP7
-scan flop has none. The order of the cells on each chain and which of them
+scan flop has none.
+
+``scan_en`` is timed in shift mode against the 3.0 ns budget of section 4,
+from both clocks, and ``scan_mode`` is held at 1 there because it is static
+during test. ``scan_en`` reaches its loads through a tree of 253 buffers and
+inverters. The chip's own ``scan_en`` distribution must allow for the delay
+below, in ps, from the edge at the pin (with a ``BUFx2_ASAP7_75t_L``
+driving it) to each kind of load, and for the slack left inside the budget.
+
+===============  =====  ========  ========  ========  ========  =========  =======  ===
+load             count  SS early  SS late   FF early  FF late   setup SS   hold FF  run
+===============  =====  ========  ========  ========  ========  =========  =======  ===
+scan flop SE     8,002  111.7     668.3     63.1      430.1     +6066.1    +16.4    R19
+clock gate SE    139    200.6     651.5     128.1     428.5     +6123.6    +167.9   R19
+scan mux select  914    215.3     630.8     153.7     420.7     +6049.2    +108.8   R19
+===============  =====  ========  ========  ========  ========  =========  =======  ===
+
+The scan mux selects are the two select inputs of each of the 457 muxes in
+front of the reset flops. The figures are from ``make scan-en-timing`` on
+R19's final database with the flow's extraction. Sign-off's worst hold in
+shift mode at SS, +25.2 ps, is the scan flop SE path above. Its worst at FF,
++10.7 ps, is on a path from a register, with the slack of functional mode. The order of the cells on each chain and which of them
 shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R18 without error
+shift mode on the final netlist of R19 without error
 (``make scan-sim-final``).
 
 8. M7 reservation
@@ -348,7 +371,7 @@ the other tracks.
 The global router of OpenROAD widens every macro obstruction by the largest
 M7 spacing and so finds no M7 room over the block. A chip routed with it
 must guide its buses straight along the reserved tracks, as the block's
-routing trial does (``scripts/lef_trial.tcl``). In that trial on R18's
+routing trial does (``scripts/lef_trial.tcl``). In that trial on R19's
 abstract a top level reaches every signal pin and routes 12 M7 wires across
 the block on reserved tracks spread over its width, with no violation.
 
@@ -377,8 +400,8 @@ with these straps is given below, for the whole block and at the SRAMs.
 =======  ===============  ===============  =====  ===
 rail     worst drop       at the SRAMs     limit  run
 =======  ===============  ===============  =====  ===
-``VDD``  1.39% (9.7 mV)   1.22% to 1.25%   2%     R18
-``VSS``  1.65% (11.5 mV)  1.64% to 1.65%   2%     R18
+``VDD``  1.39% (9.7 mV)   1.22% to 1.25%   2%     R19
+``VSS``  1.65% (11.5 mV)  1.64% to 1.65%   2%     R19
 =======  ===============  ===============  =====  ===
 
 The worst ``VDD`` drop lies at a clock buffer in the gap between
@@ -394,10 +417,10 @@ comes from a simulation without cell delays, so glitch power is left out.
 =====================  =======  ===
 part                   power    run
 =====================  =======  ===
-total                  58.8 mW  R18
-SRAMs                  40.9 mW  R18
-clock network          4.6 mW   R18
-leakage                0.9 mW   R18
+total                  58.8 mW  R19
+SRAMs                  40.9 mW  R19
+clock network          4.6 mW   R19
+leakage                0.9 mW   R19
 =====================  =======  ===
 
 10. Estimates and open items
@@ -410,21 +433,14 @@ power, the total power and the drop are therefore estimates, and so are
 the timing figures of paths through an SRAM. No port path passes through
 an SRAM.
 
-The items below are open in R18.
+The items below are open in R19.
 
 ========================  ===================================================
-item                      state in R18
+item                      state in R19
 ========================  ===================================================
 hold margin               Hold is met with +10.7 ps at FF, which meets the
                           block's own aim of 10 ps for flat timing at the
                           chip, with 0.7 ps to spare.
-shift constraints         ``dpu_shift_*.sdc`` hold the clock gates' SE pins
-                          at 0 while ``scan_en`` is 1. OpenSTA takes the
-                          kit's gate with SE at 1 as passing a falling edge
-                          only, and the registers behind it would go
-                          unchecked. At 0 with ENA unknown the gate passes
-                          the clock as in shift. Another timer should be
-                          checked for the same result.
 ========================  ===================================================
 
 11. The 1.0 GHz grade
@@ -434,7 +450,7 @@ Release 2.0 is the same block closed at 1.0 GHz, for chips that run the
 tile at that clock. Its function, ports and their behaviour at the pins,
 outline, pin positions, obstructions, M7 reservation, supply lines, SRAMs,
 register port and test mode are those of release 1.2. It was closed with
-release 1.2's RTL and pipeline by cell choice alone, and R18 signs it off at
+release 1.2's RTL and pipeline by cell choice alone, and R19 signs it off at
 1.000 ns with +25.7 ps of setup at SS and +10.7 ps of hold at FF. It also
 serves a 900 MHz chip, because hold does not depend on the period.
 
@@ -448,11 +464,11 @@ and the 30 ps of setup uncertainty. The block's own part of each path must
 fit in it, from the mean clock arrival through the register's setup time on
 an input, and from the mean clock arrival to the pin on an output. The
 budgets and rooms of both releases are given below in ps, with the least
-setup margin at SS that R18 leaves inside the room of release 2.0. The
+setup margin at SS that R19 leaves inside the room of release 2.0. The
 margins are those of section 4, and in shift mode sign-off's worst path.
 
 =============  ===========  =====  ==========  ========  ==========  ========  ===========
-interface      clock        share  budget 1.2  room 1.2  budget 2.0  room 2.0  margin, R18
+interface      clock        share  budget 1.2  room 1.2  budget 2.0  room 2.0  margin, R19
 =============  ===========  =====  ==========  ========  ==========  ========  ===========
 operand load   ``clk``      45%    500         581       450         520       +215.4
 operation      ``clk``      40%    445         636       400         570       +343.5
@@ -460,7 +476,7 @@ result         ``clk``      50%    555         526       500         470       +
 register port  ``cfg_clk``  40%    2000        2970      2000        2970      +2800.1
 scan chains    ``clk``             500         581       500         470       +134.9
 scan chain 15  ``cfg_clk``  40%    2000        2970      2000        2970      +2753.5
-any (shift)    both         30%    3000        6970      3000        6970      +6525.7
+any (shift)    both         30%    3000        6970      3000        6970      +6049.2
 =============  ===========  =====  ==========  ========  ==========  ========  ===========
 
 The minimum port delay stays 0 on every port, and the hold uncertainty
@@ -472,7 +488,7 @@ release 2.0. The block's own part of the load, operation and result paths
 fits in 520, 570 and 470 ps, which leaves the chip 561, 511 and 611 ps at
 1.111 ns, more than release 1.2's 500, 445 and 555 ps. With release 1.2's
 budgets at 1.111 ns, the least setup margins at SS of these interfaces,
-derived from R18's in section 4, are +276.4, +409.5 and +81.7 ps, against
+derived from R19's in section 4, are +276.4, +409.5 and +81.7 ps, against
 R13's +305.1, +400.4 and +37.5 ps. The hold margins of section 4 apply at
 either clock.
 
@@ -500,19 +516,22 @@ LEF abstract         Same outline, pins and obstructions, including the
                      reserved M7 tracks and the supply lines.
 Liberty models       Same cell, buses, ports and arcs, on the same pins and
                      clocks, with new values.
-mean ``clk``         296.3 ps at SS and 177.8 ps at FF (R18), 3.5 ps and
+mean ``clk``         296.3 ps at SS and 177.8 ps at FF (R19), 3.5 ps and
 arrival              1.0 ps earlier than R13's 299.8 and 178.8 ps.
 constraints          ``dpu_func_*.sdc`` at 1.000 ns with the new budgets.
-power                58.8 mW at the workload, 40.9 mW of it the SRAMs (R18),
+                     ``dpu_shift_*.sdc`` time ``scan_en`` from its pin
+                     against the shift budget, where release 1.2's held it
+                     at 1 (section 7).
+power                58.8 mW at the workload, 40.9 mW of it the SRAMs (R19),
                      against 55.5 and 39.3 mW at 900 MHz (R13). Both are
                      estimates.
-static drop          1.39% on ``VDD`` and 1.65% on ``VSS`` (R18), against
+static drop          1.39% on ``VDD`` and 1.65% on ``VSS`` (R19), against
                      1.22% and 1.58% (R13), under the unchanged limit of 2%
                      per rail with 4 mW per SRAM.
 ===================  ==========================================================
 
 The view report (``make view-report``) compares release 2.0's views with a
-committed table of release 1.2's. On R18's views it found the outline, the
+committed table of release 1.2's. On R19's views it found the outline, the
 Liberty cell, buses and ports equal, and 0 of 361 pins, 0 of 11 judged
 obstruction layers (the routing and cut layers) and 0 of 546 model arcs
 different. The obstructions on the four
@@ -526,7 +545,7 @@ an earlier one from the chip's flops that capture the block's outputs. R13's
 smallest port hold margin at FF is +13.4 ps, on the operand load, so a chip
 balanced to release 1.2 that took views with an arrival 14 ps later would
 fail hold on ``ld_valid`` by 0.6 ps. The arrival of release 2.0 is therefore
-held within 8 ps of R13's at SS and FF. R18's arrival is 3.5 ps earlier at
+held within 8 ps of R13's at SS and FF. R19's arrival is 3.5 ps earlier at
 SS and 1.0 ps earlier at FF, inside that aim, so the chip needs no
 re-balancing. A chip that stays balanced to R13's arrival loses 3.5 ps of
 setup margin at SS on the block's inputs, which leaves +22.2 ps on
@@ -536,7 +555,7 @@ leaves +44.1 ps on ``res_data``.
 A chip that used release 1.2 takes the steps below.
 
 * It takes every view of section 1 from release 2.0, built together by
-  ``make views`` from R18, and none from release 1.2.
+  ``make views`` from R19, and none from release 1.2.
 * It re-times its paths to and from the block with these views, for
   ``clk`` at 1.000 ns with the budgets of section 11.1, or at 1.111 ns with
   release 1.2's budgets.

@@ -498,7 +498,7 @@ route. M8 and M9 belong to the chip.
 ---------------------
 
 The picture below shows the final placement of release 2.0's run of record
-(R18), each cell coloured by the unit that it belongs to
+(R19), each cell coloured by the unit that it belongs to
 (``scripts/placement_picture.py``, ``make placement-picture``). Registers,
 clock gates and SRAMs are named by the RTL hierarchy. Synthesized logic and
 repair buffers take the unit of the cells that they drive.
@@ -526,7 +526,7 @@ result queue             the 1,184-flop write-back buffer in the     the buffer 
 =======================  ==========================================  ==================================
 
 The placer has no regions, so units follow their connections. The paths
-that these placements lengthen keep wide margins at SS in R18. The
+that these placements lengthen keep wide margins at SS in R19. The
 register-file read and write ports keep at least +129.0 ps and the SRAM
 read data at least +454.7 ps, while the worst path of the block, from
 ``res_ready``, has +25.7 ps. The floorplan is therefore left as it is.
@@ -580,9 +580,13 @@ any (shift)    both         30%    3.0 ns     3.0 ns       every clock at 10 ns
 
 Minimum port delays are 0, so hold at the ports is met at FF without help
 from outside. The scan ports carry no data in ``func``, but they keep a
-budget so that their paths are constrained and repaired. The flow leaves
-``scan_en`` free with a 500 ps budget, so that its net is buffered and the
-shift paths get hold repair, and the sign-off modes hold it by case analysis.
+budget so that their paths are constrained and repaired. ``scan_en`` is held
+at 0 in ``func`` and timed in ``shift``, from its pin to every scan flop,
+scan mux and clock-gate test enable, against the 3.0 ns shift budget from
+both clocks. The flow times it in ``func`` with an input delay of 0 from both
+clocks, so that its net is buffered within the 1.000 ns period and its loads
+and the shift paths get hold repair. ``scan_mode`` is static during test, so
+it is held in both modes.
 ``res_ready`` is not registered, because a valid source must see ready at
 the transfer edge. It reaches the result FIFO's read pointer, its entry
 clock-gate enables and its output register (section 2.1). Every input is

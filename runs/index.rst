@@ -38,6 +38,7 @@ R15  1 GHz constraints    clock tree           -12.3  -34.5    n/a    n/a       
 R16  scan_en budget       global route         0      0        n/a    0         n/a     8,070
 R17  1 GHz full build     GDS, full sign-off   +25.7  0        +10.7  0         0       7,908
 R18  run of record        GDS, full sign-off   +25.7  0        +10.7  0         0       7,908
+R19  scan_en timed        GDS, full sign-off   +25.7  0        +10.7  0         0       7,908
 ===  ===================  ===================  =====  =======  =====  ========  ======  ======
 
 The mutants check of every sign-off run since the last RTL change is given
@@ -51,4 +52,5 @@ run  all         control      survivors
 R13  28 of 30    17 of 20     not recorded
 R17  29 of 30    17 of 20     25, 98, 103, 105
 R18  29 of 30    17 of 20     25, 98, 103, 105
+R19  29 of 30    17 of 20     25, 98, 103, 105
 ===  ==========  ===========  ===================

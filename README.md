@@ -16,26 +16,28 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ![dpu after routing](doc/img/dpu_routed.png)
 
-The picture is R18's routed GDS (`scripts/layout_picture.py`), routing
+The picture is R19's routed GDS (`scripts/layout_picture.py`), routing
 metals only (M2 blue, M3 green, M4 red, M5 ochre, M6 violet, M7 teal): the
 six SRAMs on the north edge with M6 buses over them, and the logic below
 and between them. The placement by unit is in the specification, section
 7.1.
 
-**Status: release 2.0 (1.0 GHz) is signed off on R18, a clean build of one
-commit.** R18 is one `make signoff SIGNOFF_ARGS=--record` of commit
-`12f9098` on a fresh clone with `build/` linked to a new, empty folder,
-with nothing carried over. It gave SIGNOFF PASS (29 checks) with every own
-check passing, in 1 h 19 min. `signoff run signoff/dpu.toml --release` on
-its build gave SIGNOFF PASS at commit `f6744ba`, which changes only run
-records, documents and one planted fault of the release run
-(`runs/r18_run_of_record.rst`, section 6). The grade closed by cell choice
-alone, with release 1.2's RTL and pipeline: release 1.2's routed database
-failed 47 endpoints by up to 31.7 ps at 1.000 ns (R14), and the flow's
-repair at the new period met every one with 4.2% SLVT cells. The views
-drop into a chip built for release 1.2 (same outline, pins, obstructions
-and Liberty arcs, mean `clk` arrival 3.5 ps earlier at SS and 1.0 ps at
-FF).
+**Status: release 2.0 (1.0 GHz) is signed off on R19, a clean build of one
+commit, with `scan_en` timed in shift mode.** R19 is one `make signoff
+SIGNOFF_ARGS=--record` of commit `db42aab` on a fresh clone with `build/`
+linked to a new, empty folder, with nothing carried over. It gave SIGNOFF
+PASS (29 checks) with every own check passing, in 1 h 41 min, and
+`make signoff SIGNOFF_ARGS=--record` at commit `c9172d8`, which adds the
+`scan_en` report, passed on its build without redoing a flow stage
+(`runs/r19_scan_en.rst`). Shift mode times `scan_en` from its pin to all
+9,055 loads of its buffer tree, with +6,049.2 ps of setup at SS and +16.4 ps
+of hold at FF, so nothing needed repair. The layout is R18's. The grade
+closed by cell choice alone, with release 1.2's RTL and pipeline: release
+1.2's routed database failed 47 endpoints by up to 31.7 ps at 1.000 ns
+(R14), and the flow's repair at the new period met every one with 4.2% SLVT
+cells. The views drop into a chip built for release 1.2 (same outline,
+pins, obstructions and Liberty arcs, mean `clk` arrival 3.5 ps earlier at
+SS and 1.0 ps at FF).
 
 ## Releases
 
@@ -58,40 +60,43 @@ records. The commits after it change documents only.
 
 ## Targets and results
 
-The figures below come from R18, the clean build of commit `12f9098`, and
-its sign-off record `runs/signoff.csv`. Figures that rest on the SRAM's
+The figures below come from R19, the clean build of commit `db42aab`, with
+sign-off and the own checks and reports run again on its build at commit
+`c9172d8`, and its sign-off record `runs/signoff.csv`. They equal R18's,
+except those of shift mode. Figures that rest on the SRAM's
 abstract, typical-only model (paths through the SRAMs, power, IR drop) are
 estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 1.000 ns at SS, 5% OCV, 30 ps | setup met, worst +25.7 ps at SS (+155.9 ps TT, +227.7 ps FF), extracted | R18 sign-off |
-| port budgets | load 0.450 ns, operation 0.400 ns, result 0.500 ns, register port 2.0 ns | met; worst port path `res_ready` +25.7 ps at SS | R18 sign-off |
-| hold | none at FF, 8 ps | met, worst +10.7 ps at FF (+29.8 ps SS, +19.0 ps TT), both modes | R18 sign-off |
-| slew | at most 0.32 ns | met, worst 0.261 ns at SS (0.225 ns FF, 0.226 ns TT); capacitance at most 12.4 fF of 23.04 | R18 sign-off |
-| accumulate loop | one cycle | setup +230.4 ps at SS, extracted, on the loop registers back to themselves; the paths into the loop from `shift_s9` have +42.6 ps | R18, `make worst-paths` |
-| register-file read, address flop through the bypass to the operand flop | one cycle | setup +129.0 ps or more at SS, hold +80.6 ps or more at FF, extracted | R18, `make regfile-slack` |
-| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R18 sign-off, bench and gate-level `test=workload` |
-| latency, last operand read to result | at most 19 cycles | 14 cycles | R18, `make latency` |
-| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22, look-ahead rows 269 of 269 | R18 sign-off, `make lookahead` |
-| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R18 sign-off |
-| line and branch coverage | 90% | 99.6% and 99.6% | R18 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | R18 sign-off |
-| cells | estimate 52,000 placed | 46,472 synthesized, 57,576 placed and routed | R18 sign-off |
-| starting utilization | 50% | 49.5% (frozen outline); 56.5% routed | spec section 10, R18 |
-| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R18 sign-off goals |
-| SLVT share | at most 25% | 4.2% on the final database | R18, `make vt-share-final` |
-| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R18, `make scan-sim-final` |
-| four-state reset | no unknown control output | none unknown | R18, `make reset-x` |
-| static IR drop | at most 2% per rail (estimate) | VDD 1.39%, VSS 1.65%; 1.22 to 1.25% and 1.64 to 1.65% at the SRAMs | R18 sign-off, `make ir-by-macro` |
-| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,274 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R18 sign-off |
-| mean `clk` arrival at the registers | within 8 ps of R13's 299.8 ps SS, 178.8 ps FF | 296.3 ps SS, 177.8 ps FF | R18, `make view-report` |
-| power | (reported) | 58.8 mW at the workload, 40.9 mW of it the SRAMs (estimate) | R18 sign-off |
+| clock | 1.000 ns at SS, 5% OCV, 30 ps | setup met, worst +25.7 ps at SS (+155.9 ps TT, +227.7 ps FF), extracted | R19 sign-off |
+| port budgets | load 0.450 ns, operation 0.400 ns, result 0.500 ns, register port 2.0 ns | met; worst port path `res_ready` +25.7 ps at SS | R19 sign-off |
+| hold | none at FF, 8 ps | met, worst +10.7 ps at FF (+29.8 ps SS, +19.0 ps TT), both modes | R19 sign-off |
+| `scan_en` in shift mode | 3.0 ns budget at 10 ns, every load timed | 8,002 scan flop SE pins, 139 clock-gate SE pins and 914 scan mux selects timed; worst setup +6,049.2 ps at SS, worst hold +16.4 ps at FF (+25.2 ps SS); 63.1 to 668.3 ps from the pin | R19, `make scan-en-timing` and sign-off's shift mode |
+| slew | at most 0.32 ns | met, worst 0.261 ns at SS (0.225 ns FF, 0.226 ns TT); capacitance at most 12.4 fF of 23.04 | R19 sign-off |
+| accumulate loop | one cycle | setup +230.4 ps at SS, extracted, on the loop registers back to themselves; the paths into the loop from `shift_s9` have +42.6 ps | R19, `make worst-paths` |
+| register-file read, address flop through the bypass to the operand flop | one cycle | setup +129.0 ps or more at SS, hold +80.6 ps or more at FF, extracted | R19, `make regfile-slack` |
+| throughput | 1.0 multiply-add per lane per cycle | 1.000 on the RTL and the final netlist | R19 sign-off, bench and gate-level `test=workload` |
+| latency, last operand read to result | at most 19 cycles | 14 cycles | R19, `make latency` |
+| results against the model | bit-exact | bench 15 of 15 items, gate-level simulation of the synthesized and final netlists 22 of 22, look-ahead rows 269 of 269 | R19 sign-off, `make lookahead` |
+| final netlist against RTL and synthesis | equal | equiv passes; rtl passes: 8,432 of 8,530 register next states proved equal, and no difference in 64 random runs of 20,000 cycles | R19 sign-off |
+| line and branch coverage | 90% | 99.6% and 99.6% | R19 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | R19 sign-off |
+| cells | estimate 52,000 placed | 46,472 synthesized, 57,576 placed and routed | R19 sign-off |
+| starting utilization | 50% | 49.5% (frozen outline); 56.5% routed | spec section 10, R19 |
+| outline, aspect ratio | 1.6:1, die at most 29,955 um2 | core 216.270 by 135.000 um (1.602), die 218.323 by 137.202 um (29,954 um2) | spec section 10, R19 sign-off goals |
+| SLVT share | at most 25% | 4.2% on the final database | R19, `make vt-share-final` |
+| scan | 16 chains, every flop | 8,459 flops on 16 chains, all flushed on the final netlist | R19, `make scan-sim-final` |
+| four-state reset | no unknown control output | none unknown | R19, `make reset-x` |
+| static IR drop | at most 2% per rail (estimate) | VDD 1.39%, VSS 1.65%; 1.22 to 1.25% and 1.64 to 1.65% at the SRAMs | R19 sign-off, `make ir-by-macro` |
+| DRC, LVS, antennas | clean | DRC: 0 (the deck ran on 62 of the die's 308 windows; 23,274 markers of rules that stock blocks break too are not judged); LVS: metal and vias traced to every pin, no device deck in the kit; antennas: no rule in the kit | R19 sign-off |
+| mean `clk` arrival at the registers | within 8 ps of R13's 299.8 ps SS, 178.8 ps FF | 296.3 ps SS, 177.8 ps FF | R19, `make view-report` |
+| power | (reported) | 58.8 mW at the workload, 40.9 mW of it the SRAMs (estimate) | R19 sign-off |
 
 ## Register-file ports
 
 The worst slack of each register-file port on the extracted final database
-of R18 (`make regfile-slack`) is given below, in ps.
+of R19 (`make regfile-slack`) is given below, in ps.
 
 | port | setup SS | setup FF | hold SS | hold FF |
 |---|---|---|---|---|
@@ -114,9 +119,9 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 
 | workload | figure | run |
 |---|---|---|
-| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 4.0 x 10^9 per second at 1.0 GHz | R18, `make throughput` |
-| final netlist, gate level from four initial states | 1.000 per lane and cycle | R18 sign-off |
-| power at TT at that activity | 58.8 mW, 40.9 mW of it the SRAMs (estimate, averaged over the whole run) | R18 sign-off |
+| RTL, bench `test=workload` | 1.000 multiply-adds per lane and cycle, 4.0 per cycle, 4.0 x 10^9 per second at 1.0 GHz | R19, `make throughput` |
+| final netlist, gate level from four initial states | 1.000 per lane and cycle | R19 sign-off |
+| power at TT at that activity | 58.8 mW, 40.9 mW of it the SRAMs (estimate, averaged over the whole run) | R19 sign-off |
 
 ## Open items
 
@@ -145,7 +150,7 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
   the stage counts built into the lanes, the look-ahead and the
   accumulator. The latency bench reads internal op-queue signals, so it
   must follow any renaming there.
-- The ECO held every other net's wires in R17 and R18, and its spacing
+- The ECO held every other net's wires in R17, R18 and R19, and its spacing
   check found no marker. When it finds one, the repair also routes the
   neighbouring net of the marker again, as in release 1.2 (three nets in
   R13). Why the router misses these corner-spacing markers against held
@@ -158,10 +163,10 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
   route about 24 GB (R11 record, section 7).
 - The drop-in comparison judges the abstract's obstructions on routing
   and cut layers only. The abstract writer copies the cells' implant
-  shapes into it, so those layers follow the placement. In R18 four
+  shapes into it, so those layers follow the placement. In R19 four
   implant layers differ from release 1.2. The pin positions come from the
   pin placer under the constraints of `flow/scripts/pins.tcl`. They equal
-  release 1.2's in R18, which the comparison checks, but the flow does
+  release 1.2's in R19, which the comparison checks, but the flow does
   not fix them by construction.
 - `view_report.py` takes sign-off's port figures from its list of the
   worst path to each endpoint. An input whose paths all end where a worse
@@ -172,9 +177,11 @@ a window of two vectors (8,192 multiply-adds) between results 32 and 96.
 - The hand-off models are exact only at the constraints' driver and 4 fF
   load, since each arc is set from the derated path there; the slope over
   load is nominal. Clock-tree, reset and transition arcs are nominal.
-- The shift-mode hand-off constraints hold the clock gates' SE pins at 0, a
-  workaround for the kit's gate model in OpenSTA. Another timer reading them
-  should be checked for the same result.
+- `make scan-en-timing` follows the `scan_en` tree through buffers and
+  inverters only. A load behind any other cell would be listed as other and
+  is not required to be timed. R19 has none. Its figures come from the
+  flow's extraction, and sign-off's shift mode gives the same worst setup
+  and hold at SS.
 - The chip-level routing trial crosses 12 of the 1,137 reserved M7 tracks,
   with straight guides, since the global router closes M7 over any macro
   obstruction. Its pins are reached by straight top-level wires.
@@ -220,17 +227,17 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 397 s on a fresh clone with an empty HOME at commit `8ff3a62`, with nothing else running (372 s at `9c8af61`, beside R18's sign-off) |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 542 s on a fresh clone with an empty HOME at commit `c9172d8`, beside a sign-off run (397 s at `8ff3a62` with nothing else running) |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
-| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 19 min in R18 (32 min of it detailed routing on 14 threads, 5 min the ECO, 11 min sign-off, 9 min own checks and reports; `runs/r18_run_of_record.rst`, section 2) |
-| `make eco-wires`, `eco-spacing`, `regfile-slack`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
+| `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 41 min in R19, 40 min of it detailed routing on 14 threads (1 h 19 min in R18; `runs/r18_run_of_record.rst`, section 2) |
+| `make eco-wires`, `eco-spacing`, `regfile-slack`, `scan-en-timing`, `vt-share-final`, `scan-sim-final`, `view-report`, `views-sdc-check`, `lef-trial` | own checks on the ECO, the final database, netlist and views |
 | `make worst-paths`, `placement-picture`, `hold-shift`, `ir-by-macro`, `throughput` | reports under `build/reports/` |
 | `make lookahead` | runs the rows of `tests/cases/lookahead.txt`, which tell the look-ahead depth and the overflow-raise distance apart, on the testbench in `build/lookahead` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ from the reference model |
 
 The own checks that `signoff` does not make are `scripts/check_floorplan.tcl`,
-`scripts/vt_share.tcl`, `scripts/report_regfile_slack.tcl`,
+`scripts/vt_share.tcl`, `scripts/report_regfile_slack.tcl`, `scripts/scan_en_timing.tcl`,
 `scripts/scan_shift_sim.py`, `scripts/reset_x_check.py`,
 `scripts/latency_probe.py`, `scripts/lookahead_bench.py`, `scripts/view_report.py`,
 `scripts/eco_wire_diff.py` (with `scripts/wire_signatures.tcl`),
