@@ -327,7 +327,10 @@ shift       1            1              10 ns each
 
 ``scan_mode`` holds every asynchronous reset inactive. The reset flops keep
 their asynchronous reset and have a scan mux in front, because the ASAP7
-scan flop has none.
+scan flop has none. The order of the cells on each chain and which of them
+shift inverted are recorded with the layout. Every chain was flushed in
+shift mode on the final netlist of R19 without error
+(``make scan-sim-final``).
 
 ``scan_en`` is timed in shift mode against the 3.0 ns budget of section 4,
 from both clocks, and ``scan_mode`` is held at 1 there because it is static
@@ -348,10 +351,8 @@ The scan mux selects are the two select inputs of each of the 457 muxes in
 front of the reset flops. The figures are from ``make scan-en-timing`` on
 R19's final database with the flow's extraction. Sign-off's worst hold in
 shift mode at SS, +25.2 ps, is the scan flop SE path above. Its worst at FF,
-+10.7 ps, is on a path from a register, with the slack of functional mode. The order of the cells on each chain and which of them
-shift inverted are recorded with the layout. Every chain was flushed in
-shift mode on the final netlist of R19 without error
-(``make scan-sim-final``).
++10.7 ps, is the functional mode's worst path, in the error bound's delay
+line.
 
 8. M7 reservation
 =================

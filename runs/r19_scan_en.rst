@@ -134,3 +134,23 @@ constraints gave sign-off's figures in plain ``sta``::
 
     views_sdc_check: shift SS setup hand-off  6049.187 ps  sign-off  6049.187 ps  difference  -0.000 ps  pass
     views_sdc_check: shift SS hold  hand-off    25.210 ps  sign-off    25.210 ps  difference  +0.000 ps  pass
+
+6. Release run
+==============
+
+``signoff run signoff/dpu.toml --release --out <own folder> -j 8`` at commit
+``da51936``, which adds these records and R19's ``runs/signoff.csv`` to
+``c9172d8``, on R19's build took 16 min 34 s and ended::
+
+    PASS  faults       19 of 19 items passed, 312 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The new fault was caught::
+
+    scan_en_held: the command exited with 2 and printed 'scan flop SE loads untimed'
+
+No flow input changed between ``db42aab`` and ``da51936``. Release 2.0 is
+signed off on R19 at commit ``da51936``. The landing checks (``.ci/run``)
+passed in 542 s on a fresh clone of ``c9172d8`` with an empty HOME, beside
+the sign-off run of section 5.

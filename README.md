@@ -49,14 +49,18 @@ each release is named by its commit.
 | 1.0 | 900 MHz | `103f281` | R08 | not signed off (SIGNOFF FAIL on slew) |
 | 1.1 | 900 MHz | `e7290aa` | R09 | signed off |
 | 1.2 | 900 MHz | `a6a97fe` | R13 | signed off |
-| 2.0 | 1.0 GHz | `f18e9be` | R18 | signed off |
+| 2.0 | 1.0 GHz | `f18e9be` | R18 | signed off, but no sign-off mode timed `scan_en`; replaced by `da51936` |
+| 2.0 | 1.0 GHz | `da51936` | R19 | signed off, `scan_en` timed in shift mode |
 
 A release is rebuilt by checking out its commit in a fresh clone, linking
 `build/` to a new, empty folder and running `make signoff`. A release
 commit adds its run's records to the commit that the run built, and no
 flow input changes between them: R13 built `60dfb35` for release 1.2, and
-R18 built `12f9098` for release 2.0, whose commit `f18e9be` adds R18's
-records. The commits after it change documents only.
+R19 built `db42aab` for release 2.0, whose commit `da51936` adds R19's
+records to `c9172d8`, which adds the `scan_en` report. `signoff run
+--release` on R19's build gave SIGNOFF PASS at `da51936` (30 checks, 19 of
+19 faults, 16 of 16 record figures). The commits after it change documents
+and run records only.
 
 ## Targets and results
 
