@@ -29,7 +29,9 @@ linked to a new, empty folder, with nothing carried over. It gave SIGNOFF
 PASS (29 checks) with every own check passing, in 1 h 41 min, and
 `make signoff SIGNOFF_ARGS=--record` at commit `c9172d8`, which adds the
 `scan_en` report, passed on its build without redoing a flow stage
-(`runs/r19_scan_en.rst`). Shift mode times `scan_en` from its pin to all
+(`runs/r19_scan_en.rst`). `signoff run --release` then passed at
+`da51936`, which adds R19's records, and release 2.0 is that commit.
+Shift mode times `scan_en` from its pin to all
 9,055 loads of its buffer tree, with +6,049.2 ps of setup at SS and +16.4 ps
 of hold at FF, so nothing needed repair. The layout is R18's. The grade
 closed by cell choice alone, with release 1.2's RTL and pipeline: release
