@@ -77,7 +77,7 @@ estimates.
 |---|---|---|---|
 | clock | 1.000 ns at SS, 5% OCV, 30 ps | setup met, worst +25.7 ps at SS (+155.9 ps TT, +227.7 ps FF), extracted | R19 sign-off |
 | port budgets | load 0.450 ns, operation 0.400 ns, result 0.500 ns, register port 2.0 ns | met; worst port path `res_ready` +25.7 ps at SS | R19 sign-off |
-| hold | none at FF, 8 ps | met, worst +10.7 ps at FF (+29.8 ps SS, +19.0 ps TT), both modes | R19 sign-off |
+| hold | none at FF, 8 ps | met, worst +10.7 ps at FF in both modes (+29.8 ps SS and +19.0 ps TT functional, +25.2 ps SS in shift mode) | R19 sign-off |
 | `scan_en` in shift mode | 3.0 ns budget at 10 ns, every load timed | 8,002 scan flop SE pins, 139 clock-gate SE pins and 914 scan mux selects timed; worst setup +6,049.2 ps at SS, worst hold +16.4 ps at FF (+25.2 ps SS); 63.1 to 668.3 ps from the pin | R19, `make scan-en-timing` and sign-off's shift mode |
 | slew | at most 0.32 ns | met, worst 0.261 ns at SS (0.225 ns FF, 0.226 ns TT); capacitance at most 12.4 fF of 23.04 | R19 sign-off |
 | accumulate loop | one cycle | setup +230.4 ps at SS, extracted, on the loop registers back to themselves; the paths into the loop from `shift_s9` have +42.6 ps | R19, `make worst-paths` |
