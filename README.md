@@ -233,7 +233,7 @@ run it. `build/` holds every generated file and is never committed.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 542 s on a fresh clone with an empty HOME at commit `c9172d8`, beside a sign-off run (397 s at `8ff3a62` with nothing else running) |
+| `make ci` | the landing checks that `.ci/run` calls: model tests, the view table's unit test, case check, bench, coverage and mutants, four-state reset, latency and the look-ahead rows on one side, the flow through global placement with the floorplan and SLVT checks, scan shift and `signoff --early` on the other, run side by side with `make -j 2`; `.ci/run` took 603 s on a fresh clone with an empty HOME at commit `3ee2ea8`, with nothing else running (542 s at `c9172d8`, beside a sign-off run) |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views above |
 | `make signoff` | rebuilds everything to GDS and the views, runs `signoff run signoff/dpu.toml`, every own check and the reports, and fails if any of them fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build it took 1 h 41 min in R19, 40 min of it detailed routing on 14 threads (1 h 19 min in R18; `runs/r18_run_of_record.rst`, section 2) |
