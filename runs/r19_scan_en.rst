@@ -154,3 +154,9 @@ No flow input changed between ``db42aab`` and ``da51936``. Release 2.0 is
 signed off on R19 at commit ``da51936``. The landing checks (``.ci/run``)
 passed in 542 s on a fresh clone of ``c9172d8`` with an empty HOME, beside
 the sign-off run of section 5.
+
+``make signoff`` (without ``--record``) at commit ``c8bf021``, which changes
+only documents and run records after ``da51936``, on R19's build redid no
+flow stage, took 39 min 46 s, and ended with ``PASS  record  16 of 16 items
+passed`` and ``SIGNOFF PASS dpu: 30 passed``, every own check passing and
+``make`` exiting 0.
